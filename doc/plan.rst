@@ -1,0 +1,439 @@
+Burst ranging estimator: specification
+======================================
+
+``bre`` estimates the delay, Doppler and phase of a pilot burst. It takes bursts of 1,024 complex
+samples from the front end, finds the preamble with a 128-point FFT correlation over four Doppler
+hypotheses, refines the estimate with a Newton loop over a two-lane correlator, and sends one
+four-beat result record per burst. It is one flat sky130hd block with nine SRAM macros, clocked at
+75 MHz. The ports, record and registers are specified in :doc:`interface`. This document gives the
+units, their arithmetic to the bit, the memories, clocks, resets and the physical plan.
+
+Data flow
+---------
+
+Normal operation runs four units in a pipeline over two burst banks:
+
+#. Capture writes a burst into the free bank and records its burst context.
+#. The coarse search transforms the first 128 samples, correlates them against the stored reference
+   spectrum for four Doppler hypotheses and keeps the peak.
+#. Refinement runs passes of the correlator and the Newton solver on the bank until it converges or
+   reaches the iteration limit.
+#. The result unit sends the record.
+
+Bursts leave in window-start order. While burst k is refined in one bank, burst k+1 is captured and
+searched in the other.
+
+Capture and burst banks
+-----------------------
+
+Each bank holds one burst in two macros: sample n goes to the even macro when n[0] = 0 and to the
+odd macro otherwise, at word n[9:1]. A burst word holds the sample in [23:0] (I in [11:0], Q in
+[23:12], as on ``s_axis_tdata``) and 0 in [31:24]. Capture writes through port 0.
+
+A sample with ``s_axis_tuser`` set is a window start. It always begins a new burst:
+
+* If the enable (CTRL.ENABLE) is clear, the window start and the samples after it are ignored.
+* If a burst is still being captured, that burst ends there and is marked short.
+* If a bank is free, the new burst takes it (bank 0 first when both are free), the stamp is sampled
+  with this sample and the settings are copied into the bank's context.
+* If no bank is free, the burst is dropped: DROPS is incremented and the next accepted burst carries
+  the dropped flag.
+
+Samples of an accepted burst are written until 1,024 are in. Further samples are ignored until the
+next window start. Clearing the enable also ends a burst being captured, as a short burst. A sample
+may arrive in any cycle; the front end sends at most one every four cycles.
+
+The burst context holds everything that belongs to one burst, so a later window start changes nothing
+in flight:
+
+==================  ======  ====================================================
+field               bits    written
+==================  ======  ====================================================
+stamp               48      at the window start
+sequence            8       at the window start (accepted bursts, modulo 256)
+settings            171     at the window start, copied from the registers
+sample count        11      during capture (0 to 1,024)
+short, dropped      2       at the window start (dropped) and at the cut (short)
+coarse result       42      when the search ends: lag (7), hypothesis (2),
+                            peak (32), detected (1)
+==================  ======  ====================================================
+
+The settings copied are ITER_LIMIT, SPAN_SCHED, THR_DELAY, THR_FREQ, CLAMP_DELAY, CLAMP_FREQ,
+DETECT_THR and HYP. A register written now takes effect on the next window start.
+
+A bank is busy from its window start until its record has been written into the result buffer.
+
+Coarse search
+-------------
+
+The search of a bank starts when its first 128 samples are in and the search unit is free. A burst
+cut short before 128 samples is not searched: its coarse result is "not detected" with lag 0,
+hypothesis 0 and peak 0.
+
+The unit uses one complex multiplier (four 16 x 16) for butterflies and the spectrum product, and two
+16 x 16 squarers for the peak search. All arithmetic is two's complement; ``>>>`` is an arithmetic
+shift right, which rounds towards minus infinity. Every value stored in the work memory fits 16 bits,
+by the bounds given below.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+The 128 preamble samples are read from the bank's port 1 and scaled to x = sample << 2, so each
+component lies in [-8192, 8188]. The transform is an in-place decimation-in-frequency FFT with three
+radix-4 stages and one radix-2 stage, on words 0 to 127 of ``u_fftw``. The first stage reads the
+samples from the bank instead of the work memory.
+
+Radix-4 stage s (s = 1, 2, 3) has quarter length Q = 32, 8, 2. Its 32 butterflies t = 0 to 31 have
+g = t / Q, j = t mod Q, base = 4Qg, and inputs a, b, c, d at positions base + j + {0, Q, 2Q, 3Q}.
+The butterfly forms, in 18 bits::
+
+    y0 = a + b + c + d
+    y1 = a - jb - c + jd
+    y2 = a - b + c - d
+    y3 = a + jb - c - jd
+
+where jb = (-b.im, b.re). Each output is scaled, z_p = y_p >>> 2 per component, then output p = 1,
+2, 3 is multiplied by the twiddle W^e with e = p * j * (32 / Q)::
+
+    re = (z.re * w.re - z.im * w.im) >>> 14
+    im = (z.re * w.im + z.im * w.re) >>> 14
+
+Output p is written to position base + j + pQ. W^e = exp(-j 2 pi e / 128) in Q1.14 comes from the
+twiddle table (below): entry e for e < 64, and the negated entry e - 64 for e >= 64.
+
+The radix-2 stage takes the pairs (2t, 2t + 1), t = 0 to 63, and writes (a + b) >>> 1 and
+(a - b) >>> 1 back to them.
+
+Position P then holds bin k with P = 32 (k mod 4) + 8 ((k / 4) mod 4) + 2 ((k / 16) mod 4) + k / 64.
+
+Bounds: the input components are below 2^13. A radix-4 stage quadruples a component and the shift
+divides by four; the twiddle rotates by up to 45 degrees, which raises a component by at most
+sqrt(2). After the three radix-4 stages the components are below 2^13 x 2^1.5 = 23,170, and the
+radix-2 stage keeps them there, so 16 bits hold every stored value.
+
+Correlation per hypothesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each hypothesis i = 0 to 3 has a signed bin offset h_i (HYP register). Its inverse transform is the
+transpose of the forward one, a decimation-in-time FFT with conjugate twiddles and +j butterflies,
+working on words 128 to 255. The product with the shifted conjugate reference spectrum is folded
+into its first stage and the peak search into its last, so each hypothesis takes four stages.
+
+Stage 1 (radix-2) reads positions a = 2t and b = 2t + 1 (t = 0 to 63) from words 0 to 127. Each
+value X at position P, holding bin k, is multiplied by the conjugate of the reference bin
+r = (k - h_i) mod 128::
+
+    re = (X.re * R.re + X.im * R.im) >>> 15
+    im = (X.im * R.re - X.re * R.im) >>> 15
+
+and the products pa, pb give (pa + pb) >>> 1 and (pa - pb) >>> 1 at words 128 + a and 128 + b.
+
+Stages 2, 3 and 4 are radix-4 with Q = 2, 8, 32 and the same butterfly numbering as the forward
+stages. Each input q = 1, 2, 3 at position base + j + qQ is first multiplied by the conjugate
+twiddle, e = q * j * (32 / Q)::
+
+    re = (x.re * w.re + x.im * w.im) >>> 14
+    im = (x.im * w.re - x.re * w.im) >>> 14
+
+then the butterfly forms::
+
+    y0 = a + b + c + d
+    y1 = a + jb - c - jd
+    y2 = a - b + c - d
+    y3 = a - jb - c + jd
+
+and z_p = y_p >>> 2. Stages 2 and 3 write z_p to word 128 + base + j + pQ. Stage 4 writes nothing:
+its output z_p is the correlation at lag L = j + 32p.
+
+The reference spectrum must have |R| below 2^14 (software scales it so). Then every product and every
+stage output of the inverse has a magnitude below 2^14.
+
+Peak
+~~~~
+
+For each lag the power is |z|^2 = z.re^2 + z.im^2 (below 2^29). The search keeps the largest power
+over the four hypotheses and 128 lags. A tie goes to the lower hypothesis, then the lower lag. The
+burst is detected when the peak power is greater than DETECT_THR. The lag L maps to the signed coarse
+delay L for L < 64 and L - 128 otherwise, so the search covers delays of -64 to +63 samples.
+
+Memory traffic and cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stage reads one word a cycle on port 1 of ``u_fftw`` (or of the bank) and writes one a cycle on
+port 0. The next stage starts after the last write of the stage before it, so reads never overtake
+writes. Twiddles are read on port 0 of ``u_ref`` and the reference spectrum on its port 1. Five
+transforms of four stages take about 20 x (128 + latency) cycles, about 2,800, inside the 3,584
+cycles from the 128th sample to the burst's last sample at the front end's rate.
+
+Reference memory
+~~~~~~~~~~~~~~~~
+
+``u_ref`` words 0 to 127 hold the reference spectrum R, bin k at word k, I in [15:0] and Q in
+[31:16]. Words 128 to 191 hold the twiddles W^e for e = 0 to 63, with cos(2 pi e / 128) x 16384
+rounded in [15:0] and -sin(2 pi e / 128) x 16384 rounded in [31:16]. Words 192 to 255 are not used.
+Software preloads all of it.
+
+Refinement
+----------
+
+Refinement takes the banks in window-start order. It starts on a bank when the bank's capture has
+ended (1,024 samples, or cut) and its search is done. A burst that was not detected gets its record
+at once, with the no-detection flag and no pass.
+
+The loop state is the delay D (16 bits, signed, 8 fraction bits, in samples), the frequency F
+(32 bits, signed, in cycles per sample x 2^32) and the phase PHI (32 bits, in cycles x 2^32, the
+phase of the carrier at sample 0). The search gives D = L_signed << 8, F = h_i << 25 and PHI = 0.
+
+Each iteration is one correlator pass followed by one solver step. Iteration i uses the span code
+SPAN_SCHED field i for i < 3 and code 3 afterwards; code c gives a span of 128 << c samples and
+M = 64 << c pairs. The loop stops when a full-span (1,024) iteration has converged, or when the
+iteration count reaches or passes ITER_LIMIT.
+
+Delay split
+~~~~~~~~~~~
+
+Before a pass, D is split into the integer offset k = D >>> 8 (9 bits, signed) and the fraction
+u = D - 256k (9 bits, signed; in the base revision u lies in [0, 255]). k sets the replica offset
+and u enters the solver. Both are registered.
+
+Correlator pass
+~~~~~~~~~~~~~~~
+
+The pass streams pairs m = 0 to M - 1, one a cycle. Lane 0 takes sample n0 = 2m from the even
+macro, lane 1 sample n1 = 2m + 1 from the odd macro, both at word m on port 0 of the bank.
+
+Replica sample j = n - k meets sample n. Replica words hold sample 2w in [15:0] and 2w + 1 in
+[31:16], each with I in the low byte and Q in the high byte, signed. The pass reads word
+w = m - ((k + 1) >>> 1) on port 0 and word w + 1 on port 1 of ``u_rep``, ``u_der1`` and ``u_der2``:
+
+* k even: lane 0 takes the low half and lane 1 the high half of word w (port 0).
+* k odd: lane 0 takes the high half of word w (port 0) and lane 1 the low half of word w + 1 (port 1).
+
+A lane is valid when 0 <= j <= 1,023 and n is below the burst's sample count. An invalid lane
+contributes zero, so the correlation never sees replica samples beyond either end of the pilot, and
+a short burst never sees stale samples.
+
+The NCO phase of sample n is theta(n) = PHI + n F (mod 2^32). Its top ten bits p = theta[31:22]
+address a quarter-wave table of 256 entries T[i] = round(2047 sin(2 pi (i + 0.5) / 1024)). With
+quadrant q = p[9:8] and i = p[7:0], sin(p) is T[i], T[255 - i], -T[i], -T[255 - i] for q = 0, 1, 2,
+3, and cos(p) = sin(p + 256 mod 1024). Both are 12-bit signed.
+
+Derotation multiplies by the conjugate NCO and rounds to 16 bits::
+
+    y.re = (x.re * c + x.im * s + 128) >>> 8
+    y.im = (x.im * c - x.re * s + 128) >>> 8
+
+with x the 12-bit sample, c = cos(p) and s = sin(p). |y| is at most 2,048 x sqrt(2) x 2,047 / 256,
+which is below 23,170.
+
+Each lane correlates y with the conjugate of the replica sample r, first derivative d1 and second
+derivative d2 (8-bit I and Q)::
+
+    P.re = y.re * r.re + y.im * r.im
+    P.im = y.im * r.re - y.re * r.im
+
+The two lanes' products are added (26 bits) and accumulated in twelve 40-bit two's complement
+accumulators, which wrap. For each of the three replicas there are S (plain sum) and T (time-weighted
+sum), each with I and Q. Both start at 0, and for each pair::
+
+    S <- S + P(lane 0) + P(lane 1)
+    T <- T + S(new)
+
+so after M pairs T = sum over m of (M - m) P_m.
+
+Accumulator bounds
+~~~~~~~~~~~~~~~~~~
+
+A lane product's component is at most |y| |r| <= 23,170 x 181 < 2^22, so a pair adds less than 2^23.
+Then |S| < M x 2^23 <= 2^32, and |T| < 2^23 x M (M + 1) / 2, which is 2^40 for M = 512. T spans the
+signed range only up to 2^39, so a full-scale coherent burst wraps T in a full-span pass. A burst at
+-12 dBFS has a quarter of the amplitude, so |T| < 2^38 and nothing wraps. The solver never uses T
+itself. It forms the centred sum W = T - (M / 2) S modulo 2^40, which equals the sum over m of
+(M / 2 - m) P_m, and |W| < 2^23 x M^2 / 4 <= 2^39. W is exact even where T wrapped.
+
+Solver
+~~~~~~
+
+The solver starts when the pass has drained and ends within 56 cycles. It uses two 24 x 24
+multipliers (two stages each), one radix-4 divider and one CORDIC. The steps and their arithmetic
+are:
+
+1. **Centre.** W0, W1, W2 = T - (S << (log2 M - 1)) modulo 2^40, for I and Q.
+2. **Normalize.** e is the smallest value in 0 to 16 for which every one of the twelve values
+   S0, S1, S2, W0, W1, W2 (I and Q), shifted right by e (``>>>``), lies in [-2^23, 2^23 - 1].
+   Lower-case names below are the 24-bit shifted values.
+3. **Delay.** With 48-bit products::
+
+       num = s0.re s1.re + s0.im s1.im
+       den = s1.re^2 + s1.im^2 + s0.re s2.re + s0.im s2.im
+
+   The Newton offset from k is du = num / den samples (the correlation expanded around k with the
+   first and second derivative sums). In units of 1/256, q = floor(|num| x 256 / |den|), limited to
+   32,767, and du = q when num and den have the same sign, -q otherwise. When den >= 0 there is no
+   maximum on this side: q = 32,767 and du = -q for num > 0, +q for num < 0 and 0 for num = 0.
+4. **Delay step.** The step is st = du - u, limited to [-CLAMP_DELAY, +CLAMP_DELAY]. The new delay
+   is D + st, limited to the 16-bit range.
+5. **Interpolate.** v = u + st is the new delay relative to k, limited to [-512, 511], and
+   b = (v x v) >> 9. Each of the sums is moved to the new delay::
+
+       c = (s0 - ((v s1) >>> 8) + ((b s2) >>> 8)) >>> 2
+       w = (w0 - ((v w1) >>> 8) + ((b w2) >>> 8)) >>> 2
+
+   per component, each result limited to [-2^23, 2^23 - 1].
+6. **Frequency.** With 48-bit products::
+
+       fnum = c.im w.re - c.re w.im
+       fden = c.re^2 + c.im^2
+
+   qf = floor(|fnum| x 256 / fden), limited to 65,535 (0 when fden = 0). The magnitude of the
+   frequency step is (31,292 qf) >> (2 log2 M - 9), negative when fnum < 0, then limited to
+   [-CLAMP_FREQ, +CLAMP_FREQ]. The new frequency is F + step (mod 2^32).
+
+   The constant follows from the phase slope. Near the peak, P_m has the phase of the residual
+   frequency delta at sample 2m, so Im(C conj(W)) / |C|^2 = pi delta M^2 / 3, and
+   delta x 2^32 = (3 x 2^24 / pi) qf / M^2 = 31,292 x 2^9 qf / 2^(2 log2 M).
+7. **Phase.** The CORDIC takes (c.re, c.im) to an angle a in cycles x 2^16: if c.re < 0 the vector
+   is first negated and a starts at 32,768, else at 0; then for i = 0 to 14, if y >= 0 then
+   x, y, a = x + (y >>> i), y - (x >>> i), a + A_i, else x - (y >>> i), y + (x >>> i), a - A_i,
+   with A_i = round(2^16 atan(2^-i) / (2 pi)), in 27-bit x and y. The new phase is
+   PHI + (a << 16) - (frequency step << log2 M) (mod 2^32), which keeps the carrier phase at the
+   pass centre, sample M, where the correlation measured it.
+8. **Convergence.** A full-span iteration has converged when |st| < THR_DELAY and
+   |frequency step| < THR_FREQ, both after limiting.
+9. **Metric.** The likelihood metric is {e (5 bits) in [28:24], fden >> 25 limited to 2^24 - 1 in
+   [23:0]}, from the last iteration. It stands for |C|^2 ~ fden x 2^(2e + 4).
+
+Between iterations the refinement waits two cycles to split the new delay and restart the NCO.
+
+Iteration budget
+~~~~~~~~~~~~~~~~
+
+A full-span iteration at two lanes takes 512 pairs, at most 14 cycles of fill and drain, at most 56
+cycles of solver and 2 of restart, 584 cycles in all, within 600. The worst burst, eight full-span
+iterations, takes 8 x 584 = 4,672 cycles plus the record, within 5,000. The default schedule takes
+(64 + 72) + (128 + 72) + (256 + 72) + 5 x 584 = 3,584 cycles at eight iterations.
+
+Refinement of burst k runs from its last sample, 4,096 cycles after its window start at the front
+end's rate, to at most about 8,800. Its bank is then free before burst k + 2, 10,000 cycles after
+burst k at the shortest spacing, and the search of burst k + 1 runs in the other bank meanwhile.
+
+The plan's lane count is LANES = 2, a parameter of the top. One lane is not implemented in this
+revision.
+
+Result unit
+-----------
+
+The result buffer holds two records of four 64-bit beats. Refinement writes a record in one cycle
+when a slot is free, and waits otherwise. The stream sends the slots in the order written. The
+record is specified in :doc:`interface`.
+
+Registers and ring node
+-----------------------
+
+The register file lives in the core domain. The ring node lives in the ring domain and forwards every
+byte with a latency of ten ring cycles. A frame for our node becomes a request to the core over a
+two-phase handshake with held fields, specified with the register map in :doc:`interface`.
+
+Engine-idle (STATUS.IDLE) is set when CTRL.ENABLE is clear and no bank is busy and both record slots
+are empty. Memory windows are accessed only while it is set. Otherwise the access is refused: a write
+is dropped, a read returns 0, and STATUS.MEM_ERR is set. So software clears the enable and polls
+idle before a preload, and a preload can never meet a pass or a search on the same port.
+
+Clock-domain crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+The ring node owns the request toggle REQ and the held request fields (read flag, address, write
+data). The core bridge owns the acknowledge toggle ACK and the held response (read data). A request
+is outstanding while REQ differs from ACK.
+
+* The ring node issues a request by loading the fields and inverting REQ, only when REQ equals its
+  synchronized copy of ACK. The fields stay unchanged until the next request.
+* The core bridge sees REQ through a four-stage synchronizer. When the synchronized REQ differs from
+  ACK, it performs the request (at most two core cycles), loads the response, and sets ACK to the
+  synchronized REQ.
+* The ring node sees ACK through a three-stage synchronizer and takes the response when the
+  synchronized ACK equals REQ.
+
+Crossing signals are REQ (into a four-stage synchronizer), ACK (three stages), the request and
+response fields (qualified by those synchronizers), ``rst_n`` into a two-stage synchronizer in the
+ring domain (core-in-reset status) and ``ring_rst_n`` into a two-stage synchronizer in the core domain
+(ring-in-reset status). Each is bounded in the constraints by one core period.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` drives the core, every macro and scan chains 0 to 6. ``ring_clk`` drives the ring node and
+chain 7. Clock gates (sky130_fd_sc_hd__sdlclkp behind a wrapper, test enable on ``scan_en``) gate
+the correlator datapath between passes, the coarse search datapath while it is idle, the solver
+while it is idle, the result buffer except when a record is written, and the register file except
+when a register is written.
+
+Each reset is asserted asynchronously and released by a two-stage synchronizer in its own domain.
+``test_mode`` bypasses both synchronizers. The SRAM address, data and control registers have no
+reset, and their chip selects are forced inactive by the synchronized reset, so a reset never moves an
+address under a write.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` low returns the core to its reset state: every register to its reset value, both banks free,
+search and refinement stopped, both record slots empty and ``m_axis_tvalid`` low. SRAM contents are
+kept. The ring keeps forwarding. The bridge sets ACK to the synchronized REQ in every cycle of the
+reset, so no request is performed and none is left outstanding. The ring node sees the core in reset
+through its two-stage synchronizer one ring cycle before it can see such an ACK through three stages,
+so every request that meets a core reset is marked not performed (RING_STATUS.LOST), and a read of it
+returns 0. No new request is issued while the ring node sees the core in reset.
+
+Minimum length: 16 ``clk`` cycles. The reset must cover the two-stage reset synchronizer, the
+four-stage REQ synchronizer (so ACK is loaded from a settled REQ) and the longest pipeline that must
+empty (the solver's multipliers, 3 cycles), with margin.
+
+Ring reset
+~~~~~~~~~~
+
+``ring_rst_n`` low clears the ring node: the forwarding pipeline (``ring_out_valid`` low), the frame
+parser, REQ and the outstanding request. The core keeps processing bursts with its settings. The bridge
+sees the ring reset through its two-stage synchronizer, two core cycles before it could see REQ
+change through four stages, and while it sees the reset it sets ACK to the synchronized REQ without
+performing anything. A request that the core had already started is completed, so a register or
+memory write is done whole or not at all. After release the node takes a byte as a header only after
+it has seen an idle cycle, and forwards nothing before that idle cycle.
+
+Minimum length: 8 ``ring_clk`` cycles. That covers the two-stage reset synchronizer, and at 24 core
+cycles it is longer than the core bridge's two-stage reset view plus its four-stage REQ synchronizer.
+
+Both resets are asserted together at power-up. Only then is the handshake state known.
+
+Modes
+~~~~~
+
+========  ==========  ================  ========  ==========  =========================
+mode      clk         ring_clk          scan_en   test_mode   resets
+========  ==========  ================  ========  ==========  =========================
+func      13.333 ns   40 ns, async      0         0           functional
+shift     40 ns       40 ns             1         1           held inactive
+========  ==========  ================  ========  ==========  =========================
+
+Memories
+--------
+
+=======================  ===========================  ========================  ==========================
+instance                 kit cell                     port 0                    port 1
+=======================  ===========================  ========================  ==========================
+u_bb0e, u_bb0o,          sky130_sram_2kbyte_1rw1r     capture write,            coarse read
+u_bb1e, u_bb1o           _32x512_8                    refinement read
+u_rep, u_der1, u_der2    sky130_sram_2kbyte_1rw1r     preload and readback,     read word w + 1
+                         _32x512_8                    read word w
+u_fftw                   sky130_sram_1kbyte_1rw1r     butterfly write           butterfly read
+                         _32x256_8
+u_ref                    sky130_sram_1kbyte_1rw1r     preload and readback,     spectrum read
+                         _32x256_8                    twiddle read
+=======================  ===========================  ========================  ==========================
+
+Each macro sits behind a wrapper (``bre_sram512``, ``bre_sram256``) whose ports are active high. The
+macros register address and control on the rising edge and give read data after the falling edge, so
+a read register takes the data one cycle after the address register. The kit has typical timing only,
+so the macros' paths are timed with a 10% derate and every figure that rests on them is an estimate.
+
+The replica memories hold the pilot p, its first derivative dp/dn and its second derivative
+d^2p/dn^2, per sample and in the same scale, because the solver's Taylor expansion assumes it.

@@ -1,0 +1,87 @@
+Verification plan
+=================
+
+The block is verified by one self-checking top-level testbench, ``tb/bre_tb.sv``, against the
+bit-exact reference model in ``model/``. The model is written from :doc:`plan` and :doc:`interface`,
+and generates the stimulus and the expected records of every run into ``tests/cases/``. The bench
+drives the ports only: it preloads the memories and writes the settings over the ring, sends the
+bursts, and compares every record bit for bit with the model's.
+
+Runs
+----
+
+Each run is one plusargs entry, ``+test=NAME``, with a watchdog. All twelve together stay under
+40 seconds of simulation.
+
+==============  ===============================================================================
+run             what it shows
+==============  ===============================================================================
+workload        Sustained bursts at the shortest spacing (5,000 cycles), one sample every four
+                cycles, eight full-span iterations each, results always ready. Prints
+                ``FIGURE burst_cycles N`` (longest time from a burst's last sample to its
+                record's last beat) and ``FIGURE iteration_cycles N`` (that time over the
+                iterations run). Its activity gives the power figure.
+converge        Default schedule, convergence and early stop, bursts over a spread of delay,
+                Doppler and phase.
+doppler         Doppler sweep across one hypothesis bin (0, +-0.25, +-0.5 bin); final error
+                against the tolerance below.
+backpressure    Random ``m_axis_tready``; records whole, in order, none lost.
+errors          Short bursts (before and after 128 samples), no free bank, no detection, the
+                dropped flag.
+ring            Register and memory access, readback, frames for other nodes, a write then a read
+                at the minimum gap, an aborted frame, memory access while running (refused).
+reset_core      Core reset in mid-burst and in each cycle of a ring transfer with both toggle
+                parities; an access in the first cycle after the reset ends.
+reset_ring      Ring reset released in each byte of a frame; a header in the first cycle after
+                the reset ends; bursts go on.
+reset_both      Both resets at their minimum lengths from a random state.
+overflow        A full-scale coherent burst, whose T sums wrap, and a -12 dBFS burst, which
+                does not wrap.
+settings        Settings written between window starts at the shortest spacing, distinct stamps,
+                and a no-detection burst after a refined one.
+edges           Coarse lags near +63 and -64 samples, where replica indices fall outside the pilot.
+==============  ===============================================================================
+
+Case files
+----------
+
+Every run reads the folder ``tests/cases/NAME/``, and every run uses the pilot in
+``tests/cases/pilot/mem.hex``. Files are ``$readmemh`` text, one value a line, and each begins with a
+comment line that names its generator.
+
+==================  ======  =======================================================================
+file                width   content
+==================  ======  =======================================================================
+pilot/mem.hex       32      1,792 words: ``u_rep`` 0-511, ``u_der1`` 0-511, ``u_der2`` 0-511,
+                            ``u_ref`` 0-255, in that order, as written over the ring
+NAME/settings.hex   64      register writes: [63:48] burst index, [47:32] address, [31:0] data.
+                            A write with burst index b is made after the window start of burst
+                            b - 1 and before that of burst b (index 0: before the enable is set).
+                            The list ends with a line of all ones.
+NAME/meta.hex       128     one line a burst: [47:0] stamp, [58:48] samples sent (1 to 1,024),
+                            [59] the burst is dropped, [95:64] cycles from this window start to
+                            the next, [103:96] cycles between samples. Ends with all ones.
+NAME/bursts.hex     24      1,024 samples a burst, in burst order, whatever is sent
+NAME/expect.hex     64      four beats a record, in record order. Ends with all ones.
+NAME/truth.hex      64      one line a burst: [31:0] true delay x 256, [63:32] true frequency
+                            x 2^32 (both signed). Ends with all ones.
+==================  ======  =======================================================================
+
+The bench sets CTRL.ENABLE after the index-0 writes and the preload. Runs whose records depend on
+timing that the model does not know (the reset runs, backpressure) compare the records that the
+model can predict, and check the rest by rule: order, sequence numbers, flags, no lost or duplicated
+record.
+
+Tolerance
+---------
+
+The doppler run checks the converged estimates against the truth, at the signal-to-noise ratio of
+its case: the delay within 0.05 samples and the frequency within 1/1,024 of a bin (2^32 / 131,072)
+of the true values.
+
+Other checks
+------------
+
+* Mutants and coverage through the sign-off command.
+* A four-state simulation in Icarus (``make xsim``): no control output is unknown after reset.
+* A scan shift simulation through every chain on the stitched netlist (``make scansim``).
