@@ -1,6 +1,9 @@
+import filecmp
 import math
 import os
+import subprocess
 import sys
+import tempfile
 import unittest
 
 import numpy as np
@@ -257,6 +260,25 @@ class Solver(unittest.TestCase):
 
     def test_estimate_rounding_split(self):
         self.check_estimate((-17.3, -1.2 / 128, 0.9), rounding=True)
+
+
+class CaseFiles(unittest.TestCase):
+    def test_committed_cases_match_generator(self):
+        here = os.path.dirname(os.path.abspath(__file__))
+        committed = os.path.join(os.path.dirname(here), "tests", "cases")
+        self.assertTrue(os.path.isdir(committed), "tests/cases is missing")
+        with tempfile.TemporaryDirectory() as folder:
+            subprocess.run([sys.executable, os.path.join(here, "make_cases.py"), "--out", folder, "--quiet"],
+                           check=True)
+            comparison = filecmp.dircmp(folder, committed)
+            for name in sorted(os.listdir(folder)):
+                generated = sorted(os.listdir(os.path.join(folder, name)))
+                self.assertEqual(generated, sorted(os.listdir(os.path.join(committed, name))), name)
+                match, mismatch, errors = filecmp.cmpfiles(os.path.join(folder, name),
+                                                           os.path.join(committed, name), generated,
+                                                           shallow=False)
+                self.assertEqual(mismatch + errors, [], name)
+            self.assertEqual(comparison.left_only, [])
 
 
 if __name__ == "__main__":
