@@ -1,0 +1,93 @@
+// Signed 24 x 24 multiplier, Booth rows to carry-save in the first stage and the final add in the second.
+module bre_mul24 (
+  input  logic               clk,
+  input  logic signed [23:0] a,
+  input  logic signed [23:0] b,
+  output logic signed [47:0] p
+);
+
+  localparam int WIDTH = 48;
+  localparam int DIGITS = 12;
+  localparam int ROWS = DIGITS + 1;
+
+  // Minus 2^(24 + 2j) for each row, which takes back the inverted sign bits.
+  localparam logic [WIDTH-1:0] BIAS = 48'hAAAAAB000000;
+
+  // BOOTH RADIX-4 ROWS
+  function automatic logic [2:0] triple_of(input logic signed [23:0] multiplier, input int digit);
+    logic [24:0] extended;
+
+    extended = {multiplier, 1'b0};
+    return extended[2*digit +: 3];
+  endfunction
+
+  function automatic logic [WIDTH-1:0] booth_row(
+    input logic signed [23:0] multiplicand,
+    input logic [2:0]         triple,
+    input int                 digit
+  );
+    logic        one;
+    logic        two;
+    logic [24:0] selected;
+    logic [24:0] value;
+
+    one = triple[1] ^ triple[0];
+    two = (triple == 3'b100) || (triple == 3'b011);
+    selected = two ? {multiplicand, 1'b0} : (one ? {multiplicand[23], multiplicand} : 25'd0);
+    value = selected ^ {25{triple[2]}};
+    return WIDTH'({~value[24], value[23:0]}) << (2 * digit);
+  endfunction
+
+  function automatic logic [ROWS-1:0][WIDTH-1:0] product_rows(
+    input logic signed [23:0] multiplicand,
+    input logic signed [23:0] multiplier
+  );
+    logic [ROWS-1:0][WIDTH-1:0] rows;
+
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      rows[digit] = booth_row(multiplicand, triple_of(multiplier, digit), digit);
+    end
+
+    // negate bits (the top bit of each triple) ride in the gap below the next row
+    for (int digit = 1; digit < DIGITS; digit++) begin
+      rows[digit] = rows[digit] | (WIDTH'(multiplier[2*digit-1]) << (2 * digit - 2));
+    end
+
+    rows[DIGITS] = BIAS | (WIDTH'(multiplier[2*DIGITS-1]) << (2 * DIGITS - 2));
+    return rows;
+  endfunction
+
+  logic [ROWS-1:0][WIDTH-1:0] rows;
+  logic [1:0][WIDTH-1:0]      pair;
+  logic [1:0][WIDTH-1:0]      pair_q;
+  logic [WIDTH-1:0]           sum;
+
+  // STAGE 1: PARTIAL PRODUCTS TO CARRY-SAVE
+  assign rows = product_rows(a, b);
+
+  bre_compress #(
+    .WIDTH (WIDTH),
+    .ROWS  (ROWS)
+  ) u_tree (
+    .rows   (rows),
+    .result (pair)
+  );
+
+  always_ff @(posedge clk) begin
+    pair_q <= pair;
+  end
+
+  // STAGE 2: CARRY-PROPAGATE
+  bre_prefix_add #(
+    .WIDTH (WIDTH)
+  ) u_add (
+    .a   (pair_q[0]),
+    .b   (pair_q[1]),
+    .sum (sum)
+  );
+
+  always_ff @(posedge clk) begin
+    p <= sum;
+  end
+
+endmodule

@@ -1,0 +1,664 @@
+// Newton solver step: new delay, frequency and phase from the twelve correlator sums.
+module bre_solver (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               start,
+  input  logic        [1:0]  span_code,
+  // Inputs are read throughout the step and must hold from start to done.
+  input  logic signed [39:0] s0_re,
+  input  logic signed [39:0] s0_im,
+  input  logic signed [39:0] s1_re,
+  input  logic signed [39:0] s1_im,
+  input  logic signed [39:0] s2_re,
+  input  logic signed [39:0] s2_im,
+  input  logic signed [39:0] t0_re,
+  input  logic signed [39:0] t0_im,
+  input  logic signed [39:0] t1_re,
+  input  logic signed [39:0] t1_im,
+  input  logic signed [39:0] t2_re,
+  input  logic signed [39:0] t2_im,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic signed [8:0]  k,                // the step works relative to k through u alone
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic signed [8:0]  u,
+  input  logic signed [15:0] delay,
+  input  logic        [31:0] freq,
+  input  logic        [31:0] phase,
+  input  logic        [15:0] clamp_delay,
+  input  logic        [30:0] clamp_freq,
+  input  logic        [15:0] thr_delay,
+  input  logic        [31:0] thr_freq,
+  output logic               done,
+  output logic signed [15:0] delay_new,
+  output logic        [31:0] freq_new,
+  output logic        [31:0] phase_new,
+  output logic               converged,
+  output logic        [31:0] metric
+);
+
+  // Schedule in cycles, counted by step from start (cycle 0)
+  localparam logic [5:0] SCAN_LAST      = 6'd2;
+  localparam logic [5:0] DELAY_LOAD     = 6'd9;
+  localparam logic [5:0] DELAY_STEP     = 6'd18;
+  localparam logic [5:0] DELAY_CLAMP    = 6'd19;
+  localparam logic [5:0] DELAY_UPDATE   = 6'd20;
+  localparam logic [5:0] SQUARE_READY   = 6'd23;
+  localparam logic [5:0] CORDIC_LOAD    = 6'd27;
+  localparam logic [5:0] FREQ_LOAD      = 6'd32;
+  localparam logic [5:0] FREQ_PRODUCT   = 6'd41;
+  localparam logic [5:0] FREQ_CLAMP     = 6'd43;
+  localparam logic [5:0] LAST           = 6'd44;
+
+  localparam logic [23:0] PHASE_SLOPE = 24'd31292;
+
+  // SEQUENCER
+  logic       running;
+  logic [5:0] step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      step <= 6'd0;
+      done <= 1'b0;
+    end else begin
+      done <= running && (step == LAST);
+      if (start) begin
+        running <= 1'b1;
+        step <= 6'd1;
+      end else if (running) begin
+        running <= (step != LAST);
+        step <= step + 6'd1;
+      end
+    end
+  end
+
+  // CLOCK GATE
+  logic gclk;
+
+  bre_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (start || running),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  // CENTRE AND NORMALIZE
+  // Two lanes (real, imaginary) see S0, S1, S2 and their centred sums W. Cycles 0 to 2 collect
+  // the redundant sign bits of all twelve values, cycles 3 to 8 store the shifted values.
+  // Cycle 0 takes the default select, so start stays off the lane paths.
+  logic [1:0]  pick;
+  logic        centred;
+  logic [3:0]  centre_shift;
+  logic [15:0] redundant;
+  logic [15:0] redundant_lane [2];
+  logic [4:0]  exponent;
+  logic [23:0] normalized [2];
+
+  always_comb begin
+    centred = 1'b0;
+    case (step)
+      6'd1:    pick = 2'd1;
+      6'd2:    pick = 2'd2;
+      6'd3:    pick = 2'd1;
+      6'd4:    pick = 2'd0;
+      6'd5:    pick = 2'd2;
+      6'd6: begin
+        pick = 2'd0;
+        centred = 1'b1;
+      end
+      6'd7: begin
+        pick = 2'd1;
+        centred = 1'b1;
+      end
+      6'd8: begin
+        pick = 2'd2;
+        centred = 1'b1;
+      end
+      default: pick = 2'd0;
+    endcase
+  end
+
+  assign centre_shift = 4'd5 + {2'd0, span_code};
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [39:0] sum_value;
+    logic [39:0] time_value;
+    logic [39:0] scaled;
+    logic [39:0] centred_sum;
+    logic [39:0] chosen;
+
+    always_comb begin
+      case (pick)
+        2'd1: begin
+          sum_value = (lane == 0) ? s1_re : s1_im;
+          time_value = (lane == 0) ? t1_re : t1_im;
+        end
+        2'd2: begin
+          sum_value = (lane == 0) ? s2_re : s2_im;
+          time_value = (lane == 0) ? t2_re : t2_im;
+        end
+        default: begin
+          sum_value = (lane == 0) ? s0_re : s0_im;
+          time_value = (lane == 0) ? t0_re : t0_im;
+        end
+      endcase
+    end
+
+    // W = T - (S << (log2 M - 1)), formed as ~(~T + scaled S)
+    assign scaled = sum_value << centre_shift;
+
+    bre_prefix_add #(
+      .WIDTH (40)
+    ) u_centre (
+      .a   (~time_value),
+      .b   (scaled),
+      .sum (centred_sum)
+    );
+
+    assign redundant_lane[lane] = (sum_value[38:23] ^ sum_value[39:24]) | (centred_sum[38:23] ^ centred_sum[39:24]);
+    assign chosen = centred ? ~centred_sum : sum_value;
+    assign normalized[lane] = 24'($signed(chosen) >>> exponent);
+  end
+
+  always_ff @(posedge gclk) begin
+    if (start) begin
+      redundant <= redundant_lane[0] | redundant_lane[1];
+    end else if (step <= SCAN_LAST) begin
+      redundant <= redundant | redundant_lane[0] | redundant_lane[1];
+    end
+  end
+
+  // e is one above the highest position that still differs from the bit above it
+  always_comb begin
+    exponent = 5'd0;
+    for (int position = 0; position < 16; position++) begin
+      if (redundant[position]) begin
+        exponent = 5'(position + 1);
+      end
+    end
+  end
+
+  // SHIFTED SUMS
+  logic signed [25:0] c_re;                   // s0 until interpolation
+  logic signed [25:0] c_im;
+  logic signed [25:0] w_re;                   // w0 until interpolation
+  logic signed [25:0] w_im;
+  logic signed [23:0] s1_re_short;
+  logic signed [23:0] s1_im_short;
+  logic signed [23:0] s2_re_short;
+  logic signed [23:0] s2_im_short;
+  logic signed [23:0] w1_re_short;
+  logic signed [23:0] w1_im_short;
+  logic signed [23:0] w2_re_short;
+  logic signed [23:0] w2_im_short;
+
+  always_ff @(posedge gclk) begin
+    case (step)
+      6'd3: begin
+        s1_re_short <= normalized[0];
+        s1_im_short <= normalized[1];
+      end
+      6'd5: begin
+        s2_re_short <= normalized[0];
+        s2_im_short <= normalized[1];
+      end
+      6'd7: begin
+        w1_re_short <= normalized[0];
+        w1_im_short <= normalized[1];
+      end
+      6'd8: begin
+        w2_re_short <= normalized[0];
+        w2_im_short <= normalized[1];
+      end
+      default: ;
+    endcase
+  end
+
+  // MULTIPLIER OPERANDS
+  logic signed [9:0]  v;
+  logic        [9:0]  b;
+  logic        [15:0] quotient;
+  logic signed [23:0] x_a;
+  logic signed [23:0] x_b;
+  logic signed [23:0] y_a;
+  logic signed [23:0] y_b;
+  logic signed [47:0] x_product;
+  logic signed [47:0] y_product;
+
+  always_comb begin
+    x_a = 24'd0;
+    x_b = 24'd0;
+    y_a = 24'd0;
+    y_b = 24'd0;
+    case (step)
+      // den: s1.re^2 + s1.im^2
+      6'd4: begin
+        x_a = s1_re_short;
+        x_b = s1_re_short;
+        y_a = s1_im_short;
+        y_b = s1_im_short;
+      end
+      // num
+      6'd5: begin
+        x_a = c_re[23:0];
+        x_b = s1_re_short;
+        y_a = c_im[23:0];
+        y_b = s1_im_short;
+      end
+      // den: s0 s2
+      6'd6: begin
+        x_a = c_re[23:0];
+        x_b = s2_re_short;
+        y_a = c_im[23:0];
+        y_b = s2_im_short;
+      end
+      // interpolation, b = v^2 >> 9 first
+      6'd21: begin
+        x_a = 24'(v);
+        x_b = 24'(v);
+        y_a = 24'(v);
+        y_b = s1_im_short;
+      end
+      6'd22: begin
+        x_a = 24'(v);
+        x_b = s1_re_short;
+        y_a = 24'(v);
+        y_b = w1_im_short;
+      end
+      6'd23: begin
+        x_a = 24'(v);
+        x_b = w1_re_short;
+      end
+      6'd24: begin
+        x_a = {14'd0, b};
+        x_b = s2_re_short;
+        y_a = {14'd0, b};
+        y_b = s2_im_short;
+      end
+      6'd25: begin
+        x_a = {14'd0, b};
+        x_b = w2_re_short;
+        y_a = {14'd0, b};
+        y_b = w2_im_short;
+      end
+      // fnum: c.im w.re - c.re w.im
+      6'd28: begin
+        x_a = c_im[23:0];
+        x_b = w_re[23:0];
+        y_a = c_re[23:0];
+        y_b = w_im[23:0];
+      end
+      // fden: c.re^2 + c.im^2
+      6'd29: begin
+        x_a = c_re[23:0];
+        x_b = c_re[23:0];
+        y_a = c_im[23:0];
+        y_b = c_im[23:0];
+      end
+      FREQ_PRODUCT: begin
+        y_a = {8'd0, quotient};
+        y_b = PHASE_SLOPE;
+      end
+      default: ;
+    endcase
+  end
+
+  bre_mul24 u_mul_x (
+    .clk (gclk),
+    .a   (x_a),
+    .b   (x_b),
+    .p   (x_product)
+  );
+
+  bre_mul24 u_mul_y (
+    .clk (gclk),
+    .a   (y_a),
+    .b   (y_b),
+    .p   (y_product)
+  );
+
+  // NUMERATOR
+  // Holds num or fnum, then its magnitude, with the sign kept in numerator_negative.
+  logic signed [48:0] numerator;
+  logic               numerator_negative;
+  logic        [2:0][48:0] numerator_rows;
+  logic        [1:0][48:0] numerator_pair;
+  logic        [48:0] numerator_sum;
+  logic               numerator_magnitude;
+
+  assign numerator_magnitude = (step == 6'd8) || (step == 6'd31);
+
+  always_comb begin
+    if (numerator_magnitude) begin
+      numerator_rows[0] = numerator ^ {49{numerator[48]}};
+      numerator_rows[1] = 49'd0;
+      numerator_rows[2] = {48'd0, numerator[48]};
+    end else if (step == 6'd30) begin
+      numerator_rows[0] = 49'(x_product);
+      numerator_rows[1] = ~49'(y_product);
+      numerator_rows[2] = 49'd1;
+    end else begin
+      numerator_rows[0] = 49'(x_product);
+      numerator_rows[1] = 49'(y_product);
+      numerator_rows[2] = 49'd0;
+    end
+  end
+
+  bre_compress #(
+    .WIDTH (49),
+    .ROWS  (3)
+  ) u_numerator_tree (
+    .rows   (numerator_rows),
+    .result (numerator_pair)
+  );
+
+  bre_prefix_add #(
+    .WIDTH (49)
+  ) u_numerator_add (
+    .a   (numerator_pair[0]),
+    .b   (numerator_pair[1]),
+    .sum (numerator_sum)
+  );
+
+  always_ff @(posedge gclk) begin
+    if ((step == 6'd7) || (step == 6'd30) || numerator_magnitude) begin
+      numerator <= numerator_sum;
+    end
+    if (numerator_magnitude) begin
+      numerator_negative <= numerator[48];
+    end
+  end
+
+  // DENOMINATOR
+  // Holds -den for the delay (positive when the correlation has a maximum), later fden.
+  logic signed [49:0] denominator;
+  logic        [3:0][49:0] denominator_rows;
+  logic        [1:0][49:0] denominator_pair;
+  logic        [49:0] denominator_sum;
+
+  always_comb begin
+    if (step == 6'd31) begin
+      denominator_rows[0] = 50'd0;
+      denominator_rows[1] = 50'(x_product);
+      denominator_rows[2] = 50'(y_product);
+      denominator_rows[3] = 50'd0;
+    end else begin
+      denominator_rows[0] = (step == 6'd8) ? denominator : 50'd0;
+      denominator_rows[1] = ~50'(x_product);
+      denominator_rows[2] = ~50'(y_product);
+      denominator_rows[3] = 50'd2;
+    end
+  end
+
+  bre_compress #(
+    .WIDTH (50),
+    .ROWS  (4)
+  ) u_denominator_tree (
+    .rows   (denominator_rows),
+    .result (denominator_pair)
+  );
+
+  bre_prefix_add #(
+    .WIDTH (50)
+  ) u_denominator_add (
+    .a   (denominator_pair[0]),
+    .b   (denominator_pair[1]),
+    .sum (denominator_sum)
+  );
+
+  always_ff @(posedge gclk) begin
+    if ((step == 6'd6) || (step == 6'd8) || (step == 6'd31)) begin
+      denominator <= denominator_sum;
+    end
+  end
+
+  // DIVIDER
+  bre_divider u_divider (
+    .clk      (gclk),
+    .load     ((step == DELAY_LOAD) || (step == FREQ_LOAD)),
+    .wide     (step == FREQ_LOAD),
+    .dividend (numerator[47:0]),
+    .divisor  (denominator[47:0]),
+    .quotient (quotient)
+  );
+
+  // DELAY STEP
+  logic signed [17:0] delay_step;
+  logic               delay_small;
+  logic               no_maximum;
+  logic        [14:0] delay_quotient;
+  logic signed [17:0] offset;
+  logic signed [17:0] clamp_high;
+  logic signed [17:0] clamp_low;
+  logic signed [17:0] delay_sum;
+  logic signed [17:0] fraction_sum;
+  logic signed [17:0] threshold;
+
+  assign no_maximum = denominator[49] || (denominator == 50'd0);
+  assign delay_quotient = no_maximum ? 15'h7FFF : quotient[14:0];
+
+  always_comb begin
+    if (numerator == 49'd0) begin
+      offset = 18'sd0;
+    end else if (numerator_negative) begin
+      offset = 18'(delay_quotient);
+    end else begin
+      offset = -18'(delay_quotient);
+    end
+  end
+
+  assign clamp_high = 18'(clamp_delay);
+  assign clamp_low = -18'(clamp_delay);
+  assign delay_sum = 18'(delay) + delay_step;
+  assign fraction_sum = 18'(u) + delay_step;
+  assign threshold = 18'(thr_delay);
+
+  always_ff @(posedge gclk) begin
+    case (step)
+      DELAY_STEP: delay_step <= offset - 18'(u);
+      DELAY_CLAMP: begin
+        if (delay_step > clamp_high) begin
+          delay_step <= clamp_high;
+        end else if (delay_step < clamp_low) begin
+          delay_step <= clamp_low;
+        end
+      end
+      DELAY_UPDATE: begin
+        if (delay_sum > 18'sd32767) begin
+          delay_new <= 16'sh7FFF;
+        end else if (delay_sum < -18'sd32768) begin
+          delay_new <= -16'sh8000;
+        end else begin
+          delay_new <= delay_sum[15:0];
+        end
+
+        if (fraction_sum > 18'sd511) begin
+          v <= 10'sd511;
+        end else if (fraction_sum < -18'sd512) begin
+          v <= -10'sd512;
+        end else begin
+          v <= fraction_sum[9:0];
+        end
+
+        delay_small <= (delay_step < threshold) && (delay_step > -threshold);
+      end
+      default: ;
+    endcase
+  end
+
+  // INTERPOLATION
+  // Each sum moves to the new delay in two passes through its lane's adder: first
+  // s0 - (v s1 >>> 8), then (that + (b s2 >>> 8)) >>> 2, limited to 24 bits.
+  logic              first [2];
+  logic              to_w [2];
+  logic              write [2];
+  logic signed [25:0] base [2];
+  logic        [27:0] term [2];
+  logic signed [25:0] moved [2];
+
+  always_ff @(posedge gclk) begin
+    if (step == SQUARE_READY) begin
+      b <= x_product[18:9];
+    end
+  end
+
+  always_comb begin
+    first[0] = (step == 6'd24) || (step == 6'd25);
+    to_w[0] = (step == 6'd25) || (step == 6'd27);
+    write[0] = (step >= 6'd24) && (step <= 6'd27);
+    base[0] = to_w[0] ? w_re : c_re;
+    term[0] = x_product[35:8];
+
+    first[1] = (step == 6'd23) || (step == 6'd24);
+    to_w[1] = (step == 6'd24) || (step == 6'd27);
+    write[1] = (step == 6'd23) || (step == 6'd24) || (step == 6'd26) || (step == 6'd27);
+    base[1] = to_w[1] ? w_im : c_im;
+    term[1] = y_product[35:8];
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_move
+    logic        [27:0] raw;
+    logic signed [27:0] total;
+    logic signed [25:0] quarter;
+
+    // the subtraction of the first pass is ~(~base + term)
+    bre_prefix_add #(
+      .WIDTH (28)
+    ) u_move (
+      .a   (first[lane] ? ~28'(base[lane]) : 28'(base[lane])),
+      .b   (term[lane]),
+      .sum (raw)
+    );
+
+    assign total = first[lane] ? ~raw : raw;
+    assign quarter = total[27:2];
+
+    always_comb begin
+      if (first[lane]) begin
+        moved[lane] = total[25:0];
+      end else if (quarter > 26'sd8388607) begin
+        moved[lane] = 26'sd8388607;
+      end else if (quarter < -26'sd8388608) begin
+        moved[lane] = -26'sd8388608;
+      end else begin
+        moved[lane] = quarter;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (step == 6'd4) begin
+      c_re <= 26'(signed'(normalized[0]));
+      c_im <= 26'(signed'(normalized[1]));
+    end else if (step == 6'd6) begin
+      w_re <= 26'(signed'(normalized[0]));
+      w_im <= 26'(signed'(normalized[1]));
+    end else begin
+      if (write[0] && !to_w[0]) begin
+        c_re <= moved[0];
+      end
+      if (write[0] && to_w[0]) begin
+        w_re <= moved[0];
+      end
+      if (write[1] && !to_w[1]) begin
+        c_im <= moved[1];
+      end
+      if (write[1] && to_w[1]) begin
+        w_im <= moved[1];
+      end
+    end
+  end
+
+  // PHASE
+  logic [15:0] angle;
+
+  bre_cordic u_cordic (
+    .clk   (gclk),
+    .load  (step == CORDIC_LOAD),
+    .x_in  (c_re[23:0]),
+    .y_in  (c_im[23:0]),
+    .angle (angle)
+  );
+
+  // FREQUENCY STEP
+  // Only the magnitude is kept; its sign is the sign of fnum.
+  logic [30:0] freq_magnitude;
+  logic [30:0] freq_raw;
+  logic        freq_negative;
+  logic [3:0]  span_log;
+
+  assign span_log = 4'd6 + {2'd0, span_code};
+
+  // (31,292 qf) >> (2 log2 M - 9), a shift of 3, 5, 7 or 9
+  always_comb begin
+    case (span_code)
+      2'd0:    freq_raw = 31'(y_product[47:3]);
+      2'd1:    freq_raw = 31'(y_product[47:5]);
+      2'd2:    freq_raw = 31'(y_product[47:7]);
+      default: freq_raw = 31'(y_product[47:9]);
+    endcase
+  end
+
+  always_ff @(posedge gclk) begin
+    if (step == FREQ_CLAMP) begin
+      freq_magnitude <= (freq_raw > clamp_freq) ? clamp_freq : freq_raw;
+      freq_negative <= numerator_negative;
+    end
+  end
+
+  // UPDATE
+  logic [31:0]      freq_sum;
+  logic [3:0][31:0] phase_rows;
+  logic [1:0][31:0] phase_pair;
+  logic [31:0]      phase_sum;
+  logic [31:0]      phase_term;
+
+  // F + step, or ~(~F + |step|) for a negative step
+  bre_prefix_add #(
+    .WIDTH (32)
+  ) u_freq_add (
+    .a   (freq_negative ? ~freq : freq),
+    .b   ({1'b0, freq_magnitude}),
+    .sum (freq_sum)
+  );
+
+  // PHI + (a << 16) - (step << log2 M)
+  assign phase_term = {1'b0, freq_magnitude} << span_log;
+
+  always_comb begin
+    phase_rows[0] = phase;
+    phase_rows[1] = {angle, 16'd0};
+    phase_rows[2] = freq_negative ? phase_term : ~phase_term;
+    phase_rows[3] = {31'd0, !freq_negative};
+  end
+
+  bre_compress #(
+    .WIDTH (32),
+    .ROWS  (4)
+  ) u_phase_tree (
+    .rows   (phase_rows),
+    .result (phase_pair)
+  );
+
+  bre_prefix_add #(
+    .WIDTH (32)
+  ) u_phase_add (
+    .a   (phase_pair[0]),
+    .b   (phase_pair[1]),
+    .sum (phase_sum)
+  );
+
+  always_ff @(posedge gclk) begin
+    if (step == LAST) begin
+      freq_new <= freq_negative ? ~freq_sum : freq_sum;
+      phase_new <= phase_sum;
+      converged <= (span_code == 2'd3) && delay_small && ({1'b0, freq_magnitude} < thr_freq);
+    end
+  end
+
+  // METRIC
+  // fden is at most 2^47, so fden >> 25 never reaches the 24-bit limit.
+  assign metric = {3'd0, exponent, 1'b0, denominator[47:25]};
+
+endmodule
