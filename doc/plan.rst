@@ -305,6 +305,25 @@ are:
 
 Between iterations the refinement waits two cycles to split the new delay and restart the NCO.
 
+Accuracy
+~~~~~~~~
+
+Each pass expands the correlation around the integer offset k again, so the loop settles where the
+one-step Newton estimate from k agrees with itself. The expansion error grows steeply with the
+distance u from k. With the base revision's truncating split, u runs up to one sample, and the model
+shows this bias of the converged delay (no noise):
+
+============================  =====  =====  =====  =====  =====  =====  =====
+u (samples above k)           0.4    0.5    0.6    0.7    0.8    0.9    1.0
+bias (samples)                0.019  0.037  0.067  0.110  0.173  0.26   0.39
+============================  =====  =====  =====  =====  =====  =====  =====
+
+So the base revision meets the delay tolerance of :doc:`verification` only for true delays less than
+about 0.55 samples above an integer, and between 0.85 and 1.0 the delay alternates between k and
+k - 1 and does not converge. Rounding in the split keeps |u| at or below 0.5 and the bias at or below
+0.037 samples. That is the delay-rounding change of the later revision, which awaits the ranging
+accuracy review. Frequency and phase are not affected.
+
 Iteration budget
 ~~~~~~~~~~~~~~~~
 
