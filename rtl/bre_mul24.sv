@@ -57,21 +57,48 @@ module bre_mul24 (
     return rows;
   endfunction
 
+  function automatic logic [1:0][WIDTH-1:0] full_add(
+    input logic [WIDTH-1:0] x,
+    input logic [WIDTH-1:0] y,
+    input logic [WIDTH-1:0] z
+  );
+    logic [WIDTH-2:0] majority;
+
+    majority = (x[WIDTH-2:0] & y[WIDTH-2:0]) | (x[WIDTH-2:0] & z[WIDTH-2:0]) | (y[WIDTH-2:0] & z[WIDTH-2:0]);
+    return {majority, 1'b0, x ^ y ^ z};
+  endfunction
+
   logic [ROWS-1:0][WIDTH-1:0] rows;
+  logic [8:0][WIDTH-1:0]      level1;
+  logic [5:0][WIDTH-1:0]      level2;
+  logic [3:0][WIDTH-1:0]      level3;
+  logic [2:0][WIDTH-1:0]      level4;
   logic [1:0][WIDTH-1:0]      pair;
   logic [1:0][WIDTH-1:0]      pair_q;
   logic [WIDTH-1:0]           sum;
 
   // STAGE 1: PARTIAL PRODUCTS TO CARRY-SAVE
+  // The tree stays inside this module so that the zero and constant bits of the rows are
+  // simplified away even when the module is synthesized on its own.
   assign rows = product_rows(a, b);
 
-  bre_compress #(
-    .WIDTH (WIDTH),
-    .ROWS  (ROWS)
-  ) u_tree (
-    .rows   (rows),
-    .result (pair)
-  );
+  assign level1[1:0] = full_add(rows[0], rows[1], rows[2]);
+  assign level1[3:2] = full_add(rows[3], rows[4], rows[5]);
+  assign level1[5:4] = full_add(rows[6], rows[7], rows[8]);
+  assign level1[7:6] = full_add(rows[9], rows[10], rows[11]);
+  assign level1[8] = rows[12];
+
+  assign level2[1:0] = full_add(level1[0], level1[1], level1[2]);
+  assign level2[3:2] = full_add(level1[3], level1[4], level1[5]);
+  assign level2[5:4] = full_add(level1[6], level1[7], level1[8]);
+
+  assign level3[1:0] = full_add(level2[0], level2[1], level2[2]);
+  assign level3[3:2] = full_add(level2[3], level2[4], level2[5]);
+
+  assign level4[1:0] = full_add(level3[0], level3[1], level3[2]);
+  assign level4[2] = level3[3];
+
+  assign pair = full_add(level4[0], level4[1], level4[2]);
 
   always_ff @(posedge clk) begin
     pair_q <= pair;

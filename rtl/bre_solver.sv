@@ -55,6 +55,7 @@ module bre_solver (
   // SEQUENCER
   logic       running;
   logic [5:0] step;
+  logic [5:0] upcoming;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -73,6 +74,8 @@ module bre_solver (
     end
   end
 
+  assign upcoming = start ? 6'd1 : (running ? step + 6'd1 : 6'd0);
+
   // CLOCK GATE
   logic gclk;
 
@@ -83,41 +86,218 @@ module bre_solver (
     .gclk        (gclk)
   );
 
+  // SELECTS
+  // The wide selects are decoded a cycle ahead and registered, so the lane and multiplier
+  // paths start at a flop. Idle holds the cycle 0 selects.
+  logic [2:0] pick_next;                      // S0, S1, S2
+  logic       centred_next;
+  logic [4:0] x_a_next;
+  logic [6:0] x_b_next;
+  logic [5:0] y_a_next;
+  logic [6:0] y_b_next;
+  logic [2:0] numerator_next;                 // sum, difference, magnitude
+  logic [2:0] denominator_next;               // -(sum), accumulate -(sum), sum
+  logic [1:0] first_next;
+  logic [1:0] to_w_next;
+  logic [1:0] write_next;
+
+  logic [2:0] pick;
+  logic       centred;
+  logic [4:0] x_a_select;                     // s1.re, s0.re or c.re, v, b, c.im
+  logic [6:0] x_b_select;                     // s1.re, s2.re, v, w1.re, w2.re, w.re, c.re
+  logic [5:0] y_a_select;                     // s1.im, s0.im or c.im, v, b, c.re, qf
+  logic [6:0] y_b_select;                     // s1.im, s2.im, w1.im, w2.im, w.im, c.im, 31,292
+  logic [2:0] numerator_mode;
+  logic [2:0] denominator_mode;
+  logic [1:0] first;
+  logic [1:0] to_w;
+  logic [1:0] write;
+
+  always_comb begin
+    pick_next = 3'b001;
+    centred_next = 1'b0;
+    x_a_next = '0;
+    x_b_next = '0;
+    y_a_next = '0;
+    y_b_next = '0;
+    numerator_next = '0;
+    denominator_next = '0;
+    first_next = '0;
+    to_w_next = '0;
+    write_next = '0;
+    case (upcoming)
+      // scan, then s1, s0, s2, w0, w1, w2
+      6'd1:    pick_next = 3'b010;
+      6'd2:    pick_next = 3'b100;
+      6'd3:    pick_next = 3'b010;
+      6'd5:    pick_next = 3'b100;
+      6'd6:    centred_next = 1'b1;
+      6'd7: begin
+        pick_next = 3'b010;
+        centred_next = 1'b1;
+      end
+      6'd8: begin
+        pick_next = 3'b100;
+        centred_next = 1'b1;
+      end
+      default: ;
+    endcase
+
+    case (upcoming)
+      // den: s1.re^2 + s1.im^2
+      6'd4: begin
+        x_a_next = 5'b00001;
+        x_b_next = 7'b0000001;
+        y_a_next = 6'b000001;
+        y_b_next = 7'b0000001;
+      end
+      // num
+      6'd5: begin
+        x_a_next = 5'b00010;
+        x_b_next = 7'b0000001;
+        y_a_next = 6'b000010;
+        y_b_next = 7'b0000001;
+      end
+      // den: s0 s2
+      6'd6: begin
+        x_a_next = 5'b00010;
+        x_b_next = 7'b0000010;
+        y_a_next = 6'b000010;
+        y_b_next = 7'b0000010;
+      end
+      // interpolation, b = v^2 >> 9 first
+      6'd21: begin
+        x_a_next = 5'b00100;
+        x_b_next = 7'b0000100;
+        y_a_next = 6'b000100;
+        y_b_next = 7'b0000001;
+      end
+      6'd22: begin
+        x_a_next = 5'b00100;
+        x_b_next = 7'b0000001;
+        y_a_next = 6'b000100;
+        y_b_next = 7'b0000100;
+      end
+      6'd23: begin
+        x_a_next = 5'b00100;
+        x_b_next = 7'b0001000;
+      end
+      6'd24: begin
+        x_a_next = 5'b01000;
+        x_b_next = 7'b0000010;
+        y_a_next = 6'b001000;
+        y_b_next = 7'b0000010;
+      end
+      6'd25: begin
+        x_a_next = 5'b01000;
+        x_b_next = 7'b0010000;
+        y_a_next = 6'b001000;
+        y_b_next = 7'b0001000;
+      end
+      // fnum: c.im w.re - c.re w.im
+      6'd28: begin
+        x_a_next = 5'b10000;
+        x_b_next = 7'b0100000;
+        y_a_next = 6'b010000;
+        y_b_next = 7'b0010000;
+      end
+      // fden: c.re^2 + c.im^2
+      6'd29: begin
+        x_a_next = 5'b00010;
+        x_b_next = 7'b1000000;
+        y_a_next = 6'b000010;
+        y_b_next = 7'b0100000;
+      end
+      FREQ_PRODUCT: begin
+        y_a_next = 6'b100000;
+        y_b_next = 7'b1000000;
+      end
+      default: ;
+    endcase
+
+    case (upcoming)
+      6'd6:    denominator_next = 3'b001;
+      6'd7:    numerator_next = 3'b001;
+      6'd8: begin
+        numerator_next = 3'b100;
+        denominator_next = 3'b010;
+      end
+      6'd30:   numerator_next = 3'b010;
+      6'd31: begin
+        numerator_next = 3'b100;
+        denominator_next = 3'b100;
+      end
+      default: ;
+    endcase
+
+    // interpolation passes, lane 0 (real) and lane 1 (imaginary)
+    case (upcoming)
+      6'd23: begin
+        first_next = 2'b10;
+        write_next = 2'b10;
+      end
+      6'd24: begin
+        first_next = 2'b11;
+        to_w_next = 2'b10;
+        write_next = 2'b11;
+      end
+      6'd25: begin
+        first_next = 2'b01;
+        to_w_next = 2'b01;
+        write_next = 2'b01;
+      end
+      6'd26:   write_next = 2'b11;
+      6'd27: begin
+        to_w_next = 2'b11;
+        write_next = 2'b11;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick <= 3'b001;
+      centred <= 1'b0;
+      x_a_select <= '0;
+      x_b_select <= '0;
+      y_a_select <= '0;
+      y_b_select <= '0;
+      numerator_mode <= '0;
+      denominator_mode <= '0;
+      first <= '0;
+      to_w <= '0;
+      write <= '0;
+    end else begin
+      pick <= pick_next;
+      centred <= centred_next;
+      x_a_select <= x_a_next;
+      x_b_select <= x_b_next;
+      y_a_select <= y_a_next;
+      y_b_select <= y_b_next;
+      numerator_mode <= numerator_next;
+      denominator_mode <= denominator_next;
+      first <= first_next;
+      to_w <= to_w_next;
+      write <= write_next;
+    end
+  end
+
   // CENTRE AND NORMALIZE
   // Two lanes (real, imaginary) see S0, S1, S2 and their centred sums W. Cycles 0 to 2 collect
   // the redundant sign bits of all twelve values, cycles 3 to 8 store the shifted values.
-  // Cycle 0 takes the default select, so start stays off the lane paths.
-  logic [1:0]  pick;
-  logic        centred;
   logic [3:0]  centre_shift;
   logic [15:0] redundant;
   logic [15:0] redundant_lane [2];
   logic [4:0]  exponent;
   logic [23:0] normalized [2];
+  logic [2:0][39:0] sum_input [2];
+  logic [2:0][39:0] time_input [2];
 
-  always_comb begin
-    centred = 1'b0;
-    case (step)
-      6'd1:    pick = 2'd1;
-      6'd2:    pick = 2'd2;
-      6'd3:    pick = 2'd1;
-      6'd4:    pick = 2'd0;
-      6'd5:    pick = 2'd2;
-      6'd6: begin
-        pick = 2'd0;
-        centred = 1'b1;
-      end
-      6'd7: begin
-        pick = 2'd1;
-        centred = 1'b1;
-      end
-      6'd8: begin
-        pick = 2'd2;
-        centred = 1'b1;
-      end
-      default: pick = 2'd0;
-    endcase
-  end
+  assign sum_input[0] = {s2_re, s1_re, s0_re};
+  assign sum_input[1] = {s2_im, s1_im, s0_im};
+  assign time_input[0] = {t2_re, t1_re, t0_re};
+  assign time_input[1] = {t2_im, t1_im, t0_im};
 
   assign centre_shift = 4'd5 + {2'd0, span_code};
 
@@ -128,22 +308,12 @@ module bre_solver (
     logic [39:0] centred_sum;
     logic [39:0] chosen;
 
-    always_comb begin
-      case (pick)
-        2'd1: begin
-          sum_value = (lane == 0) ? s1_re : s1_im;
-          time_value = (lane == 0) ? t1_re : t1_im;
-        end
-        2'd2: begin
-          sum_value = (lane == 0) ? s2_re : s2_im;
-          time_value = (lane == 0) ? t2_re : t2_im;
-        end
-        default: begin
-          sum_value = (lane == 0) ? s0_re : s0_im;
-          time_value = (lane == 0) ? t0_re : t0_im;
-        end
-      endcase
-    end
+    assign sum_value = ({40{pick[0]}} & sum_input[lane][0])
+                     | ({40{pick[1]}} & sum_input[lane][1])
+                     | ({40{pick[2]}} & sum_input[lane][2]);
+    assign time_value = ({40{pick[0]}} & time_input[lane][0])
+                      | ({40{pick[1]}} & time_input[lane][1])
+                      | ({40{pick[2]}} & time_input[lane][2]);
 
     // W = T - (S << (log2 M - 1)), formed as ~(~T + scaled S)
     assign scaled = sum_value << centre_shift;
@@ -226,83 +396,34 @@ module bre_solver (
   logic signed [47:0] x_product;
   logic signed [47:0] y_product;
 
-  always_comb begin
-    x_a = 24'd0;
-    x_b = 24'd0;
-    y_a = 24'd0;
-    y_b = 24'd0;
-    case (step)
-      // den: s1.re^2 + s1.im^2
-      6'd4: begin
-        x_a = s1_re_short;
-        x_b = s1_re_short;
-        y_a = s1_im_short;
-        y_b = s1_im_short;
-      end
-      // num
-      6'd5: begin
-        x_a = c_re[23:0];
-        x_b = s1_re_short;
-        y_a = c_im[23:0];
-        y_b = s1_im_short;
-      end
-      // den: s0 s2
-      6'd6: begin
-        x_a = c_re[23:0];
-        x_b = s2_re_short;
-        y_a = c_im[23:0];
-        y_b = s2_im_short;
-      end
-      // interpolation, b = v^2 >> 9 first
-      6'd21: begin
-        x_a = 24'(v);
-        x_b = 24'(v);
-        y_a = 24'(v);
-        y_b = s1_im_short;
-      end
-      6'd22: begin
-        x_a = 24'(v);
-        x_b = s1_re_short;
-        y_a = 24'(v);
-        y_b = w1_im_short;
-      end
-      6'd23: begin
-        x_a = 24'(v);
-        x_b = w1_re_short;
-      end
-      6'd24: begin
-        x_a = {14'd0, b};
-        x_b = s2_re_short;
-        y_a = {14'd0, b};
-        y_b = s2_im_short;
-      end
-      6'd25: begin
-        x_a = {14'd0, b};
-        x_b = w2_re_short;
-        y_a = {14'd0, b};
-        y_b = w2_im_short;
-      end
-      // fnum: c.im w.re - c.re w.im
-      6'd28: begin
-        x_a = c_im[23:0];
-        x_b = w_re[23:0];
-        y_a = c_re[23:0];
-        y_b = w_im[23:0];
-      end
-      // fden: c.re^2 + c.im^2
-      6'd29: begin
-        x_a = c_re[23:0];
-        x_b = c_re[23:0];
-        y_a = c_im[23:0];
-        y_b = c_im[23:0];
-      end
-      FREQ_PRODUCT: begin
-        y_a = {8'd0, quotient};
-        y_b = PHASE_SLOPE;
-      end
-      default: ;
-    endcase
-  end
+  assign x_a = ({24{x_a_select[0]}} & s1_re_short)
+             | ({24{x_a_select[1]}} & c_re[23:0])
+             | ({24{x_a_select[2]}} & 24'(v))
+             | ({24{x_a_select[3]}} & {14'd0, b})
+             | ({24{x_a_select[4]}} & c_im[23:0]);
+
+  assign x_b = ({24{x_b_select[0]}} & s1_re_short)
+             | ({24{x_b_select[1]}} & s2_re_short)
+             | ({24{x_b_select[2]}} & 24'(v))
+             | ({24{x_b_select[3]}} & w1_re_short)
+             | ({24{x_b_select[4]}} & w2_re_short)
+             | ({24{x_b_select[5]}} & w_re[23:0])
+             | ({24{x_b_select[6]}} & c_re[23:0]);
+
+  assign y_a = ({24{y_a_select[0]}} & s1_im_short)
+             | ({24{y_a_select[1]}} & c_im[23:0])
+             | ({24{y_a_select[2]}} & 24'(v))
+             | ({24{y_a_select[3]}} & {14'd0, b})
+             | ({24{y_a_select[4]}} & c_re[23:0])
+             | ({24{y_a_select[5]}} & {8'd0, quotient});
+
+  assign y_b = ({24{y_b_select[0]}} & s1_im_short)
+             | ({24{y_b_select[1]}} & s2_im_short)
+             | ({24{y_b_select[2]}} & w1_im_short)
+             | ({24{y_b_select[3]}} & w2_im_short)
+             | ({24{y_b_select[4]}} & w_im[23:0])
+             | ({24{y_b_select[5]}} & c_im[23:0])
+             | ({24{y_b_select[6]}} & PHASE_SLOPE);
 
   bre_mul24 u_mul_x (
     .clk (gclk),
@@ -319,97 +440,74 @@ module bre_solver (
   );
 
   // NUMERATOR
-  // Holds num or fnum, then its magnitude, with the sign kept in numerator_negative.
+  // Holds num or fnum, then its magnitude, with the sign kept in numerator_negative. Every
+  // mode is one addition: a - b is ~(~a + b), and -a is ~(a + all ones).
   logic signed [48:0] numerator;
   logic               numerator_negative;
-  logic        [2:0][48:0] numerator_rows;
-  logic        [1:0][48:0] numerator_pair;
+  logic        [48:0] numerator_a;
+  logic        [48:0] numerator_b;
   logic        [48:0] numerator_sum;
-  logic               numerator_magnitude;
-
-  assign numerator_magnitude = (step == 6'd8) || (step == 6'd31);
+  logic               numerator_invert;
 
   always_comb begin
-    if (numerator_magnitude) begin
-      numerator_rows[0] = numerator ^ {49{numerator[48]}};
-      numerator_rows[1] = 49'd0;
-      numerator_rows[2] = {48'd0, numerator[48]};
-    end else if (step == 6'd30) begin
-      numerator_rows[0] = 49'(x_product);
-      numerator_rows[1] = ~49'(y_product);
-      numerator_rows[2] = 49'd1;
+    if (numerator_mode[2]) begin
+      numerator_a = numerator;
+      numerator_b = {49{numerator[48]}};
+      numerator_invert = numerator[48];
     end else begin
-      numerator_rows[0] = 49'(x_product);
-      numerator_rows[1] = 49'(y_product);
-      numerator_rows[2] = 49'd0;
+      numerator_a = numerator_mode[1] ? ~49'(x_product) : 49'(x_product);
+      numerator_b = 49'(y_product);
+      numerator_invert = numerator_mode[1];
     end
   end
-
-  bre_compress #(
-    .WIDTH (49),
-    .ROWS  (3)
-  ) u_numerator_tree (
-    .rows   (numerator_rows),
-    .result (numerator_pair)
-  );
 
   bre_prefix_add #(
     .WIDTH (49)
   ) u_numerator_add (
-    .a   (numerator_pair[0]),
-    .b   (numerator_pair[1]),
+    .a   (numerator_a),
+    .b   (numerator_b),
     .sum (numerator_sum)
   );
 
   always_ff @(posedge gclk) begin
-    if ((step == 6'd7) || (step == 6'd30) || numerator_magnitude) begin
-      numerator <= numerator_sum;
+    if (numerator_mode != 3'b000) begin
+      numerator <= numerator_invert ? ~numerator_sum : numerator_sum;
     end
-    if (numerator_magnitude) begin
+    if (numerator_mode[2]) begin
       numerator_negative <= numerator[48];
     end
   end
 
   // DENOMINATOR
   // Holds -den for the delay (positive when the correlation has a maximum), later fden.
+  // base - (x + y) is formed as ~(~base + x + y).
   logic signed [49:0] denominator;
-  logic        [3:0][49:0] denominator_rows;
-  logic        [1:0][49:0] denominator_pair;
+  logic        [49:0] denominator_base;
+  logic        [49:0] denominator_x;
+  logic        [49:0] denominator_y;
+  logic        [49:0] denominator_carry;
+  logic        [49:0] denominator_save;
   logic        [49:0] denominator_sum;
 
-  always_comb begin
-    if (step == 6'd31) begin
-      denominator_rows[0] = 50'd0;
-      denominator_rows[1] = 50'(x_product);
-      denominator_rows[2] = 50'(y_product);
-      denominator_rows[3] = 50'd0;
-    end else begin
-      denominator_rows[0] = (step == 6'd8) ? denominator : 50'd0;
-      denominator_rows[1] = ~50'(x_product);
-      denominator_rows[2] = ~50'(y_product);
-      denominator_rows[3] = 50'd2;
-    end
-  end
-
-  bre_compress #(
-    .WIDTH (50),
-    .ROWS  (4)
-  ) u_denominator_tree (
-    .rows   (denominator_rows),
-    .result (denominator_pair)
-  );
+  assign denominator_base = denominator_mode[2] ? 50'd0 : ~(denominator_mode[1] ? denominator : 50'd0);
+  assign denominator_x = 50'(x_product);
+  assign denominator_y = 50'(y_product);
+  assign denominator_save = denominator_base ^ denominator_x ^ denominator_y;
+  assign denominator_carry = {(denominator_base[48:0] & denominator_x[48:0])
+                            | (denominator_base[48:0] & denominator_y[48:0])
+                            | (denominator_x[48:0] & denominator_y[48:0]), 1'b0};
 
   bre_prefix_add #(
     .WIDTH (50)
   ) u_denominator_add (
-    .a   (denominator_pair[0]),
-    .b   (denominator_pair[1]),
+    .a   (denominator_save),
+    .b   (denominator_carry),
     .sum (denominator_sum)
   );
 
   always_ff @(posedge gclk) begin
-    if ((step == 6'd6) || (step == 6'd8) || (step == 6'd31)) begin
-      denominator <= denominator_sum;
+    if (denominator_mode != 3'b000) begin
+      denominator <= denominator_mode[2] ? denominator_sum : ~denominator_sum;
     end
   end
 
@@ -490,9 +588,6 @@ module bre_solver (
   // INTERPOLATION
   // Each sum moves to the new delay in two passes through its lane's adder: first
   // s0 - (v s1 >>> 8), then (that + (b s2 >>> 8)) >>> 2, limited to 24 bits.
-  logic              first [2];
-  logic              to_w [2];
-  logic              write [2];
   logic signed [25:0] base [2];
   logic        [27:0] term [2];
   logic signed [25:0] moved [2];
@@ -503,19 +598,10 @@ module bre_solver (
     end
   end
 
-  always_comb begin
-    first[0] = (step == 6'd24) || (step == 6'd25);
-    to_w[0] = (step == 6'd25) || (step == 6'd27);
-    write[0] = (step >= 6'd24) && (step <= 6'd27);
-    base[0] = to_w[0] ? w_re : c_re;
-    term[0] = x_product[35:8];
-
-    first[1] = (step == 6'd23) || (step == 6'd24);
-    to_w[1] = (step == 6'd24) || (step == 6'd27);
-    write[1] = (step == 6'd23) || (step == 6'd24) || (step == 6'd26) || (step == 6'd27);
-    base[1] = to_w[1] ? w_im : c_im;
-    term[1] = y_product[35:8];
-  end
+  assign base[0] = to_w[0] ? w_re : c_re;
+  assign base[1] = to_w[1] ? w_im : c_im;
+  assign term[0] = x_product[35:8];
+  assign term[1] = y_product[35:8];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_move
     logic        [27:0] raw;
@@ -608,11 +694,13 @@ module bre_solver (
   end
 
   // UPDATE
-  logic [31:0]      freq_sum;
-  logic [3:0][31:0] phase_rows;
-  logic [1:0][31:0] phase_pair;
-  logic [31:0]      phase_sum;
-  logic [31:0]      phase_term;
+  // The phase takes two additions through one adder: the CORDIC angle into the top half at
+  // FREQ_CLAMP, then the frequency step times M at LAST.
+  logic [31:0] freq_sum;
+  logic [31:0] phase_a;
+  logic [31:0] phase_b;
+  logic [31:0] phase_sum;
+  logic        phase_invert;
 
   // F + step, or ~(~F + |step|) for a negative step
   bre_prefix_add #(
@@ -624,35 +712,32 @@ module bre_solver (
   );
 
   // PHI + (a << 16) - (step << log2 M)
-  assign phase_term = {1'b0, freq_magnitude} << span_log;
-
   always_comb begin
-    phase_rows[0] = phase;
-    phase_rows[1] = {angle, 16'd0};
-    phase_rows[2] = freq_negative ? phase_term : ~phase_term;
-    phase_rows[3] = {31'd0, !freq_negative};
+    if (step == LAST) begin
+      phase_invert = !freq_negative;
+      phase_a = phase_invert ? ~phase_new : phase_new;
+      phase_b = {1'b0, freq_magnitude} << span_log;
+    end else begin
+      phase_invert = 1'b0;
+      phase_a = phase;
+      phase_b = {angle, 16'd0};
+    end
   end
-
-  bre_compress #(
-    .WIDTH (32),
-    .ROWS  (4)
-  ) u_phase_tree (
-    .rows   (phase_rows),
-    .result (phase_pair)
-  );
 
   bre_prefix_add #(
     .WIDTH (32)
   ) u_phase_add (
-    .a   (phase_pair[0]),
-    .b   (phase_pair[1]),
+    .a   (phase_a),
+    .b   (phase_b),
     .sum (phase_sum)
   );
 
   always_ff @(posedge gclk) begin
+    if ((step == FREQ_CLAMP) || (step == LAST)) begin
+      phase_new <= phase_invert ? ~phase_sum : phase_sum;
+    end
     if (step == LAST) begin
       freq_new <= freq_negative ? ~freq_sum : freq_sum;
-      phase_new <= phase_sum;
       converged <= (span_code == 2'd3) && delay_small && ({1'b0, freq_magnitude} < thr_freq);
     end
   end
