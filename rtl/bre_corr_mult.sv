@@ -7,10 +7,10 @@ module bre_corr_mult #(
   input  logic signed [15:0] y0_im,
   input  logic signed [15:0] y1_re,
   input  logic signed [15:0] y1_im,
-  input  logic signed [7:0]  r0_re,
-  input  logic signed [7:0]  r0_im,
-  input  logic signed [7:0]  r1_re,
-  input  logic signed [7:0]  r1_im,
+  input  logic [3:0][2:0]    r0_re,
+  input  logic [3:0][2:0]    r0_im,
+  input  logic [3:0][2:0]    r1_re,
+  input  logic [3:0][2:0]    r1_im,
   output logic signed [24:0] product
 );
 
@@ -23,26 +23,19 @@ module bre_corr_mult #(
   localparam logic [WIDTH-1:0] BIAS = 25'h1560000;
 
   // BOOTH RADIX-4 ROWS
+  // A digit is {two, one, negative}; flip negates the whole product.
   function automatic logic [WIDTH-1:0] booth_row(
     input logic signed [15:0] multiplicand,
-    input logic signed [7:0]  multiplier,
+    input logic [2:0]         code,
     input logic               flip,
     input int                 digit
   );
-    logic [8:0]  extended;
-    logic [2:0]  triple;
     logic        negative;
-    logic        one;
-    logic        two;
     logic [16:0] selected;
     logic [16:0] value;
 
-    extended = {multiplier, 1'b0};
-    triple = extended[2*digit +: 3];
-    negative = triple[2] ^ flip;
-    one = triple[1] ^ triple[0];
-    two = (triple == 3'b100) || (triple == 3'b011);
-    selected = two ? {multiplicand, 1'b0} : (one ? {multiplicand[15], multiplicand} : 17'd0);
+    negative = code[0] ^ flip;
+    selected = code[2] ? {multiplicand, 1'b0} : (code[1] ? {multiplicand[15], multiplicand} : 17'd0);
     value = selected ^ {17{negative}};
     return WIDTH'({~value[16], value[15:0]}) << (2 * digit);
   endfunction
@@ -51,8 +44,8 @@ module bre_corr_mult #(
   function automatic logic [ROWS-1:0][WIDTH-1:0] lane_rows(
     input logic signed [15:0] y_re,
     input logic signed [15:0] y_im,
-    input logic signed [7:0]  r_re,
-    input logic signed [7:0]  r_im
+    input logic [3:0][2:0]    r_re,
+    input logic [3:0][2:0]    r_im
   );
     logic [ROWS-1:0][WIDTH-1:0] rows;
     logic [15:0]                first;
@@ -63,18 +56,18 @@ module bre_corr_mult #(
     first = IMAG ? y_im : y_re;
     second = IMAG ? y_re : y_im;
     for (int digit = 0; digit < DIGITS; digit++) begin
-      rows[digit] = booth_row(first, r_re, 1'b0, digit);
-      rows[DIGITS+digit] = booth_row(second, r_im, IMAG, digit);
+      rows[digit] = booth_row(first, r_re[digit], 1'b0, digit);
+      rows[DIGITS+digit] = booth_row(second, r_im[digit], IMAG, digit);
     end
 
     // negate bits ride in the gap below the next row
     for (int digit = 1; digit < DIGITS; digit++) begin
-      rows[digit] = rows[digit] | (WIDTH'(r_re[2*digit-1]) << (2 * digit - 2));
-      rows[DIGITS+digit] = rows[DIGITS+digit] | (WIDTH'(r_im[2*digit-1] ^ IMAG) << (2 * digit - 2));
+      rows[digit] = rows[digit] | (WIDTH'(r_re[digit-1][0]) << (2 * digit - 2));
+      rows[DIGITS+digit] = rows[DIGITS+digit] | (WIDTH'(r_im[digit-1][0] ^ IMAG) << (2 * digit - 2));
     end
 
-    last_first = r_re[2*DIGITS-1];
-    last_second = r_im[2*DIGITS-1] ^ IMAG;
+    last_first = r_re[DIGITS-1][0];
+    last_second = r_im[DIGITS-1][0] ^ IMAG;
     rows[ROWS-1] = BIAS | (WIDTH'({last_first & last_second, last_first ^ last_second}) << (2 * DIGITS - 2));
     return rows;
   endfunction

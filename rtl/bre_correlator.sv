@@ -156,10 +156,10 @@ module bre_correlator (
   end
 
   // NCO AND DEROTATION
-  logic signed [11:0] cos_0;
-  logic signed [11:0] sin_0;
-  logic signed [11:0] cos_1;
-  logic signed [11:0] sin_1;
+  logic [5:0][2:0]    cos_0;
+  logic [5:0][2:0]    sin_0;
+  logic [5:0][2:0]    cos_1;
+  logic [5:0][2:0]    sin_1;
   logic signed [15:0] y0_re;
   logic signed [15:0] y0_im;
   logic signed [15:0] y1_re;
@@ -177,32 +177,31 @@ module bre_correlator (
   );
 
   bre_derotate u_derotate_0 (
-    .clk   (gclk),
-    .x_re  (sample_0[11:0]),
-    .x_im  (sample_0[23:12]),
-    .cos_p (cos_0),
-    .sin_p (sin_0),
-    .y_re  (y0_re),
-    .y_im  (y0_im)
+    .clk        (gclk),
+    .x_re       (sample_0[11:0]),
+    .x_im       (sample_0[23:12]),
+    .cos_digits (cos_0),
+    .sin_digits (sin_0),
+    .y_re       (y0_re),
+    .y_im       (y0_im)
   );
 
   bre_derotate u_derotate_1 (
-    .clk   (gclk),
-    .x_re  (sample_1[11:0]),
-    .x_im  (sample_1[23:12]),
-    .cos_p (cos_1),
-    .sin_p (sin_1),
-    .y_re  (y1_re),
-    .y_im  (y1_im)
+    .clk        (gclk),
+    .x_re       (sample_1[11:0]),
+    .x_im       (sample_1[23:12]),
+    .cos_digits (cos_1),
+    .sin_digits (sin_1),
+    .y_re       (y1_re),
+    .y_im       (y1_im)
   );
 
   // REPLICA READ REGISTERS AND ODD-OFFSET SELECT
-  logic [2:0][31:0] replica_near;
-  logic [2:0][31:0] replica_far;
-  logic [2:0][31:0] replica_near_q;  // word w, port 0
-  logic [2:0][31:0] replica_far_q;   // word w + 1, port 1
-  logic [2:0][15:0] replica_0;
-  logic [2:0][15:0] replica_1;
+  logic [2:0][31:0]           replica_near;
+  logic [2:0][31:0]           replica_far;
+  logic [2:0][31:0]           replica_near_q;  // word w, port 0
+  logic [2:0][31:0]           replica_far_q;   // word w + 1, port 1
+  logic [2:0][3:0][3:0][2:0]  replica_digits;  // lane 0 re, im, lane 1 re, im
 
   assign replica_near = {der2_rdata0, der1_rdata0, rep_rdata0};
   assign replica_far = {der2_rdata1, der1_rdata1, rep_rdata1};
@@ -213,9 +212,26 @@ module bre_correlator (
   end
 
   for (genvar replica = 0; replica < 3; replica++) begin : g_select
+    logic [15:0]          lane_0;
+    logic [15:0]          lane_1;
+    logic [3:0][7:0]      parts;
+    logic [3:0][3:0][2:0] codes;
+
+    assign lane_0 = odd_offset ? replica_near_q[replica][31:16] : replica_near_q[replica][15:0];
+    assign lane_1 = odd_offset ? replica_far_q[replica][15:0] : replica_near_q[replica][31:16];
+    assign parts = {lane_1, lane_0};
+
+    for (genvar part = 0; part < 4; part++) begin : g_part
+      bre_booth_encode #(
+        .WIDTH (8)
+      ) u_encode (
+        .value  (parts[part]),
+        .digits (codes[part])
+      );
+    end
+
     always_ff @(posedge gclk) begin
-      replica_0[replica] <= odd_offset ? replica_near_q[replica][31:16] : replica_near_q[replica][15:0];
-      replica_1[replica] <= odd_offset ? replica_far_q[replica][15:0] : replica_near_q[replica][31:16];
+      replica_digits[replica] <= codes;
     end
   end
 
@@ -237,10 +253,10 @@ module bre_correlator (
       .y0_im   (y0_im),
       .y1_re   (y1_re),
       .y1_im   (y1_im),
-      .r0_re   (replica_0[replica][7:0]),
-      .r0_im   (replica_0[replica][15:8]),
-      .r1_re   (replica_1[replica][7:0]),
-      .r1_im   (replica_1[replica][15:8]),
+      .r0_re   (replica_digits[replica][0]),
+      .r0_im   (replica_digits[replica][1]),
+      .r1_re   (replica_digits[replica][2]),
+      .r1_im   (replica_digits[replica][3]),
       .product (product_re)
     );
 
@@ -252,10 +268,10 @@ module bre_correlator (
       .y0_im   (y0_im),
       .y1_re   (y1_re),
       .y1_im   (y1_im),
-      .r0_re   (replica_0[replica][7:0]),
-      .r0_im   (replica_0[replica][15:8]),
-      .r1_re   (replica_1[replica][7:0]),
-      .r1_im   (replica_1[replica][15:8]),
+      .r0_re   (replica_digits[replica][0]),
+      .r0_im   (replica_digits[replica][1]),
+      .r1_re   (replica_digits[replica][2]),
+      .r1_im   (replica_digits[replica][3]),
       .product (product_im)
     );
 

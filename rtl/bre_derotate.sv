@@ -3,8 +3,8 @@ module bre_derotate (
   input  logic               clk,
   input  logic signed [11:0] x_re,
   input  logic signed [11:0] x_im,
-  input  logic signed [11:0] cos_p,
-  input  logic signed [11:0] sin_p,
+  input  logic [5:0][2:0]    cos_digits,
+  input  logic [5:0][2:0]    sin_digits,
   output logic signed [15:0] y_re,
   output logic signed [15:0] y_im
 );
@@ -18,43 +18,29 @@ module bre_derotate (
   localparam logic [WIDTH-1:0] BIAS = 24'h556080;
 
   // BOOTH RADIX-4 ROWS
+  // A digit is {two, one, negative}; flip negates the whole product.
   function automatic logic [WIDTH-1:0] booth_row(
     input logic signed [11:0] multiplicand,
-    input logic [2:0]         triple,
+    input logic [2:0]         code,
     input logic               flip,
     input int                 digit
   );
     logic        negative;
-    logic        one;
-    logic        two;
     logic [12:0] selected;
     logic [12:0] value;
 
-    negative = triple[2] ^ flip;
-    one = triple[1] ^ triple[0];
-    two = (triple == 3'b100) || (triple == 3'b011);
-    selected = two ? {multiplicand, 1'b0} : (one ? {multiplicand[11], multiplicand} : 13'd0);
+    negative = code[0] ^ flip;
+    selected = code[2] ? {multiplicand, 1'b0} : (code[1] ? {multiplicand[11], multiplicand} : 13'd0);
     value = selected ^ {13{negative}};
     return WIDTH'({~value[12], value[11:0]}) << (2 * digit);
   endfunction
 
-  function automatic logic [2:0] triple_of(input logic signed [11:0] multiplier, input int digit);
-    logic [12:0] extended;
-
-    extended = {multiplier, 1'b0};
-    return extended[2*digit +: 3];
-  endfunction
-
-  function automatic logic negate_of(input logic signed [11:0] multiplier, input int digit, input logic flip);
-    return multiplier[2*digit+1] ^ flip;
-  endfunction
-
-  // Sum of multiplicand_a * multiplier_a and multiplicand_b * multiplier_b (negated if flip_b) plus BIAS.
+  // multiplicand_a * a_digits + multiplicand_b * b_digits (negated if flip_b) + BIAS
   function automatic logic [ROWS-1:0][WIDTH-1:0] product_rows(
     input logic signed [11:0] multiplicand_a,
-    input logic signed [11:0] multiplier_a,
+    input logic [5:0][2:0]    a_digits,
     input logic signed [11:0] multiplicand_b,
-    input logic signed [11:0] multiplier_b,
+    input logic [5:0][2:0]    b_digits,
     input logic               flip_b
   );
     logic [ROWS-1:0][WIDTH-1:0] rows;
@@ -62,18 +48,18 @@ module bre_derotate (
     logic                       last_b;
 
     for (int digit = 0; digit < DIGITS; digit++) begin
-      rows[digit] = booth_row(multiplicand_a, triple_of(multiplier_a, digit), 1'b0, digit);
-      rows[DIGITS+digit] = booth_row(multiplicand_b, triple_of(multiplier_b, digit), flip_b, digit);
+      rows[digit] = booth_row(multiplicand_a, a_digits[digit], 1'b0, digit);
+      rows[DIGITS+digit] = booth_row(multiplicand_b, b_digits[digit], flip_b, digit);
     end
 
     // negate bits ride in the gap below the next row
     for (int digit = 1; digit < DIGITS; digit++) begin
-      rows[digit] = rows[digit] | (WIDTH'(negate_of(multiplier_a, digit - 1, 1'b0)) << (2 * digit - 2));
-      rows[DIGITS+digit] = rows[DIGITS+digit] | (WIDTH'(negate_of(multiplier_b, digit - 1, flip_b)) << (2 * digit - 2));
+      rows[digit] = rows[digit] | (WIDTH'(a_digits[digit-1][0]) << (2 * digit - 2));
+      rows[DIGITS+digit] = rows[DIGITS+digit] | (WIDTH'(b_digits[digit-1][0] ^ flip_b) << (2 * digit - 2));
     end
 
-    last_a = negate_of(multiplier_a, DIGITS - 1, 1'b0);
-    last_b = negate_of(multiplier_b, DIGITS - 1, flip_b);
+    last_a = a_digits[DIGITS-1][0];
+    last_b = b_digits[DIGITS-1][0] ^ flip_b;
     rows[ROWS-1] = BIAS | (WIDTH'({last_a & last_b, last_a ^ last_b}) << (2 * DIGITS - 2));
     return rows;
   endfunction
@@ -90,8 +76,8 @@ module bre_derotate (
   /* verilator lint_on UNUSEDSIGNAL */
 
   // STAGE 1: PARTIAL PRODUCTS TO CARRY-SAVE
-  assign real_rows = product_rows(x_re, cos_p, x_im, sin_p, 1'b0);
-  assign imag_rows = product_rows(x_im, cos_p, x_re, sin_p, 1'b1);
+  assign real_rows = product_rows(x_re, cos_digits, x_im, sin_digits, 1'b0);
+  assign imag_rows = product_rows(x_im, cos_digits, x_re, sin_digits, 1'b1);
 
   bre_compress #(
     .WIDTH (WIDTH),

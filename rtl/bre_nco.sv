@@ -1,13 +1,13 @@
-// NCO of the correlator: cosine and sine of samples 2m and 2m + 1.
+// NCO of the correlator: cosine and sine of samples 2m and 2m + 1 as Booth digits.
 module bre_nco (
   input  logic               clk,
   input  logic               start,
   input  logic [31:0]        phase,
   input  logic [31:0]        freq,
-  output logic signed [11:0] cos_0,
-  output logic signed [11:0] sin_0,
-  output logic signed [11:0] cos_1,
-  output logic signed [11:0] sin_1
+  output logic [5:0][2:0]    cos_0,
+  output logic [5:0][2:0]    sin_0,
+  output logic [5:0][2:0]    cos_1,
+  output logic [5:0][2:0]    sin_1
 );
 
   logic [31:0] freq_q;
@@ -53,17 +53,17 @@ module bre_nco (
 
   // QUARTER-WAVE LOOKUP
   bre_quarter_wave u_lane_0 (
-    .clk   (clk),
-    .angle (angle_0),
-    .cos_p (cos_0),
-    .sin_p (sin_0)
+    .clk        (clk),
+    .angle      (angle_0),
+    .cos_digits (cos_0),
+    .sin_digits (sin_0)
   );
 
   bre_quarter_wave u_lane_1 (
-    .clk   (clk),
-    .angle (angle_1),
-    .cos_p (cos_1),
-    .sin_p (sin_1)
+    .clk        (clk),
+    .angle      (angle_1),
+    .cos_digits (cos_1),
+    .sin_digits (sin_1)
   );
 
 endmodule
