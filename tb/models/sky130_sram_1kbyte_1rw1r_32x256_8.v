@@ -1,0 +1,82 @@
+module sky130_sram_1kbyte_1rw1r_32x256_8 (
+`ifdef USE_POWER_PINS
+  vccd1,
+  vssd1,
+`endif
+  clk0,
+  csb0,
+  web0,
+  wmask0,
+  addr0,
+  din0,
+  dout0,
+  clk1,
+  csb1,
+  addr1,
+  dout1
+);
+
+`ifdef USE_POWER_PINS
+  inout vccd1;
+  inout vssd1;
+`endif
+  input         clk0;
+  input         csb0;
+  input         web0;
+  input  [3:0]  wmask0;
+  input  [7:0]  addr0;
+  input  [31:0] din0;
+  output [31:0] dout0;
+  input         clk1;
+  input         csb1;
+  input  [7:0]  addr1;
+  output [31:0] dout1;
+
+  reg [31:0] mem [0:255];
+
+  reg        select0;
+  reg        write0;
+  reg [3:0]  mask0;
+  reg [7:0]  address0;
+  reg [31:0] data0;
+  reg [31:0] dout0;
+  reg        select1;
+  reg [7:0]  address1;
+  reg [31:0] dout1;
+
+  // PORT 0
+  always @(posedge clk0) begin
+    select0 <= ~csb0;
+    write0 <= ~web0;
+    mask0 <= wmask0;
+    address0 <= addr0;
+    data0 <= din0;
+  end
+
+  always @(negedge clk0) begin
+    if (select0 & write0) begin
+      if (mask0[0])
+        mem[address0][7:0] <= data0[7:0];
+      if (mask0[1])
+        mem[address0][15:8] <= data0[15:8];
+      if (mask0[2])
+        mem[address0][23:16] <= data0[23:16];
+      if (mask0[3])
+        mem[address0][31:24] <= data0[31:24];
+    end
+    if (select0 & ~write0)
+      dout0 <= mem[address0];
+  end
+
+  // PORT 1
+  always @(posedge clk1) begin
+    select1 <= ~csb1;
+    address1 <= addr1;
+  end
+
+  // A same-edge read of a word that port 0 writes returns the old word here; the macro leaves it undefined
+  always @(negedge clk1)
+    if (select1)
+      dout1 <= mem[address1];
+
+endmodule
