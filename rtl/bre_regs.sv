@@ -87,10 +87,12 @@ module bre_regs (
   // SETTINGS
   logic [7:0] setting_clk;
 
+  // Each gate also opens while the reset is asserted, so the reset reaches these flops through a clock edge
+  // in simulation when rst_n starts low and never falls.
   for (genvar r = 0; r < 8; r++) begin : g_setting_gate
     bre_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_register[r+3]),
+      .enable      (write_register[r+3] | ~rst_n),
       .test_enable (scan_en),
       .gclk        (setting_clk[r])
     );

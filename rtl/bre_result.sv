@@ -136,7 +136,7 @@ module bre_result (
       m_axis_tlast <= 1'b0;
     end else if (advance) begin
       m_axis_tvalid <= slot_full[read_slot];
-      m_axis_tlast <= slot_full[read_slot] & last_beat;
+      m_axis_tlast <= last_beat;
     end
   end
 
