@@ -1415,6 +1415,32 @@ module bre_tb;
     ring_give();
   endtask
 
+  // The held request fields outlive a reset, so a phantom request repeats the last one. Its write is made visible by a
+  // core reset in between, which returns the register to its reset value.
+  task automatic phantom_trial(input bit flip);
+    logic [31:0] data;
+    bit seen;
+    ring_take();
+    if (flip) begin
+      raw_read(A_ID, data, seen);
+      if (data != ID_VALUE)
+        fail($sformatf("ID read %h before a phantom trial", data));
+    end
+    raw_write(A_ITER_LIMIT, 32'h5);
+    ring_settle();
+    #(inside_period(period_ns));
+    core_reset_pulse(16);
+    core_edges(8);
+    #(inside_period(ring_period_ns));
+    ring_reset_pulse(8);
+    ring_idle(12);
+    raw_read(A_ITER_LIMIT, data, seen);
+    if (!seen || data != 32'h8)
+      fail($sformatf("ITER_LIMIT %h after a core reset and a ring reset; the write before them was repeated", data));
+    ring_settle();
+    ring_give();
+  endtask
+
   task automatic run_reset_ring();
     start_engine();
     stream_done = 1'b0;
@@ -1437,6 +1463,8 @@ module bre_tb;
       for (int kind = 0; kind < 3; kind++)
         for (int flip = 0; flip < 2; flip++)
           ring_reset_trial(kind, offset, flip[0]);
+    for (int i = 0; i < 4; i++)
+      phantom_trial(i[0]);
     for (int a = 0; a < REGISTERS; a++)
       if (field_mask(a) != 0)
         reg_expect(16'(a), '1, shadow[a], "register after the ring reset trials");
