@@ -1,0 +1,89 @@
+FLOW_RUN ?= build/flow
+OPENROAD ?= openroad -threads 4 -no_init -exit
+STAGE_ENV = FLOW_RUN=$(FLOW_RUN)
+KIT_SRAM = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_CELLS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(FLOW_RUN)/orfs FLOW_RUN=$(FLOW_RUN) VERILOG_FILES="$(VERILOG_FILES)"
+ORFS_RESULTS = $(FLOW_RUN)/orfs/results/sky130hd/bre/base
+
+export FLOW_RUN
+
+.PHONY: synth place report check FORCE
+.DELETE_ON_ERROR:
+
+synth: $(FLOW_RUN)/1_synth.odb
+place: $(FLOW_RUN)/placed.odb
+
+# Each stage reruns only when the content of its inputs changes: the hash of
+# its inputs is rewritten only when it differs, and the stage depends on it.
+define inputs_hash
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sed 's/ .*\// /' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# RUN-TIME KIT VIEWS
+$(FLOW_RUN)/kit/%_TT_1p8V_25C.lib: $(KIT_SRAM)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(dir $@)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(FLOW_RUN)/kit/%.lef: $(KIT_SRAM)/lef/%.lef
+	@mkdir -p $(dir $@)
+	awk '/^ *PIN /{pin=1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; next} /^ *END /{pin=0} {print}' $< > $@
+
+KIT_VIEWS = $(foreach cell,$(SRAM_CELLS),$(FLOW_RUN)/kit/$(cell).lef $(FLOW_RUN)/kit/$(cell)_TT_1p8V_25C.lib)
+
+# SYNTHESIS
+# Only the clocks reach synthesis, so that an edit to an exception does not
+# resynthesize the block.
+$(FLOW_RUN)/synth.sdc: constraints/func.sdc FORCE
+	@mkdir -p $(dir $@)
+	@cp $< $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_RUN)/hash/synth: $(VERILOG_FILES) flow/config.mk $(FLOW_RUN)/synth.sdc $(KIT_VIEWS) FORCE
+	$(inputs_hash)
+
+$(FLOW_RUN)/1_synth.odb: $(FLOW_RUN)/hash/synth
+	$(ORFS) clean_synth
+	$(ORFS) synth 2>&1 | tail -5
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_RUN)/1_synth.v
+
+# OPENROAD STAGES
+# Every stage reads the previous stage's database and writes its own.
+COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc constraints/bre.sdc $(KIT_VIEWS)
+
+define stage
+$(FLOW_RUN)/hash/$(2): flow/$(2).tcl $(FLOW_RUN)/$(1).odb $(COMMON) $(4) FORCE
+	$$(inputs_hash)
+
+$(FLOW_RUN)/$(3).odb: $(FLOW_RUN)/hash/$(2)
+	@mkdir -p $(FLOW_RUN)/logs
+	$(OPENROAD) flow/$(2).tcl > $(FLOW_RUN)/logs/$(3).log 2>&1 || (tail -20 $(FLOW_RUN)/logs/$(3).log; false)
+endef
+
+$(eval $(call stage,1_synth,scan,2_scan))
+$(eval $(call stage,2_scan,floorplan,3_floorplan))
+$(eval $(call stage,3_floorplan,macros,4_macros))
+$(eval $(call stage,4_macros,pins,5_pins))
+$(eval $(call stage,5_pins,taps,6_taps))
+$(eval $(call stage,6_taps,power,7_power))
+$(eval $(call stage,7_power,place,8_place))
+$(eval $(call stage,8_place,stitch,9_stitch))
+$(eval $(call stage,9_stitch,repair,10_repair))
+
+$(FLOW_RUN)/placed.odb: $(FLOW_RUN)/10_repair.odb
+	cp $< $@
+
+# REPORTS
+report: $(FLOW_RUN)/placed.odb
+	$(OPENROAD) flow/report.tcl > $(FLOW_RUN)/logs/report.log 2>&1 || (tail -20 $(FLOW_RUN)/logs/report.log; false)
+	$(PYTHON_EXE) flow/image.py $(FLOW_RUN)/placed.def $(FLOW_RUN)/placed.png
+
+check: $(FLOW_RUN)/placed.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+FORCE:

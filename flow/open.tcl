@@ -1,0 +1,18 @@
+source flow/settings.tcl
+
+define_corners {*}[dict keys $corner_libs]
+dict for {corner libs} $corner_libs {
+    foreach lib $libs { read_liberty -corner $corner $lib }
+}
+
+proc open_stage {name} {
+    global run_dir sdc_files
+    read_db $run_dir/$name.odb
+    foreach file $sdc_files { read_sdc $file }
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+}
+
+proc save_stage {name} {
+    global run_dir
+    write_db $run_dir/$name.odb
+}

@@ -1,0 +1,21 @@
+source flow/open.tcl
+open_stage 9_stitch
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+# The legalizer treats the correlator's partial blockage as a hard one, so it
+# goes once global placement has spread the band.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
+# A tie cell abutting some cells breaks the npc.2 rule, so it keeps a site free on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+report_design_area
+save_stage 10_repair
+write_def $run_dir/placed.def

@@ -1,0 +1,71 @@
+# RUN
+set run_dir [expr {[info exists ::env(FLOW_RUN)] ? $::env(FLOW_RUN) : "build/flow"}]
+set threads 4
+set sdc_files {constraints/func.sdc constraints/bre.sdc}
+
+# CORNERS
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_libs [lsort [glob $run_dir/kit/*.lib]]
+set corner_libs [dict create \
+    slow [list $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib {*}$sram_libs] \
+    fast [list $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib {*}$sram_libs]]
+
+# FLOORPLAN
+set utilization 0.44
+set utilization_tolerance 0.005         ;# at the floorplan
+set placed_growth 0.04                  ;# placement sizing and repair
+set aspect_ratio 1.4              ;# width over height
+set aspect_tolerance 0.05
+set core_margin 10.0
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14.0
+
+# MACROS
+set south_strip 80.0              ;# far-port read registers and clock entry
+set replica_gap 200.0             ;# far-port read buses run north between the replica macros
+set correlator_band 520.0
+set bank_channel 55.0
+set fft_channel 60.0
+set north_strip 60.0
+set coarse_band_min 200.0
+set sram_track_grid 6.9           ;# SRAM top edges sit just above this grid
+set sram_track_offset 0.8
+set macro_halo 5.0
+set channel_mouth 25.0            ;# soft blockage beyond each end of a channel
+set macro_rows {
+    replica {u_rep u_der1 u_der2} MX
+    bank    {u_bb0e u_bb1e u_bb0o u_bb1o} R0
+    fft     {u_fftw u_ref} R0
+}
+
+# PINS
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set pin_sides {
+    west  {s_axis_tvalid s_axis_tdata* s_axis_tuser stamp*}
+    east  {m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tdata*}
+    north {ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data*}
+    south {clk rst_n scan_en test_mode scan_in* scan_out*}
+}
+
+# POWER
+set power_net VPWR
+set ground_net VGND
+set rail_width 0.48
+set strap_width 1.6
+set strap_pitch_vertical 27.14    ;# met4
+set strap_pitch_horizontal 27.2   ;# met5
+set power_layers {met1 met4 met5}
+
+# PLACEMENT
+set place_density 0.50
+set correlator_density 40.0       ;# percent, partial blockage over the correlator band
+
+# SCAN
+set scan_chains_clk 7             ;# chains 0 to 6
+set scan_chain_ring 7             ;# chain 7
+
+# ROUTING
+set signal_layers met1-met5
+set clock_layers met3-met5
