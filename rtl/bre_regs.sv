@@ -214,7 +214,7 @@ module bre_regs (
   end
 
   // MEMORY WINDOWS
-  // Chip selects reset; address, data and write enable do not, so a reset never moves an address under a write.
+  // Only the chip selects reset, so a reset never moves an address under a write.
   logic       window_step1;
   logic       window_step2;
   logic [3:0] read_step1;

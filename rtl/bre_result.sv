@@ -119,7 +119,7 @@ module bre_result (
   assign {out_peak, out_iterations, out_hyp_index, out_lag, out_metric, out_phase, out_freq,
           out_delay, out_flags, out_sequence, out_stamp} = current;
 
-  // Record bit 60 stays 0 here; it is kept for the overflow flag.
+  // Record bit 60 is the spare overflow flag and reads 0.
   always_comb begin
     case (beat)
       2'd0:    beat_data = {3'b000, 1'b0, out_flags, out_sequence, out_stamp};
