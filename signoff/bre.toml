@@ -49,11 +49,6 @@ reason = "response held from the ACK toggle until the next request, taken after 
 
 # RESETS
 [[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-reason = "asynchronous reset pins, released through two-stage synchronizers in their own domains"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 to = ["u_ring_node.u_core_reset_sync*"]
@@ -64,3 +59,8 @@ scheme = "synchroniser"
 from = ["ring_rst_n"]
 to = ["u_ring_bridge.u_ring_reset_sync*"]
 reason = "ring reset seen in the core domain, which holds ACK at the synchronized REQ"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, released through two-stage synchronizers in their own domains"

@@ -1029,6 +1029,8 @@ module bre_tb;
         wait (records_seen >= 1);
         ready_mode = READY_BLOCKED;
         core_edges(4 * meta_spacing(0) + 3000);
+        if (!m_axis_tvalid)
+          fail("no record offered while tready is held low; m_axis_tvalid must not wait for tready");
         ready_mode = READY_RANDOM;
         ready_percent = 25;
       end
@@ -1134,9 +1136,20 @@ module bre_tb;
         fail($sformatf("ID read %h while running", data));
     end
     wait (stream_done);
+
+    // enable cleared while the last burst is refined
+    reg_write(A_CTRL, 32'h0);
+    reg_expect(A_STATUS, 32'h1, 32'h0, "IDLE while a bank is busy with the enable clear");
+    reg_write(A_REP + 16'd7, ~pilot[7]);
+    reg_expect(A_STATUS, 32'h6, 32'h2, "MEM_ERR after an access with the enable clear and a bank busy");
+    reg_write(A_STATUS, 32'h2);
     wait_records(12000);
     final_checks();
     reg_expect(A_REP + 16'd5, '1, pilot[5], "memory after a refused write");
+    reg_expect(A_REP + 16'd7, '1, pilot[7], "memory after a write refused with the enable clear");
+    reg_write(A_REP + 16'd7, ~pilot[7]);
+    reg_expect(A_REP + 16'd7, '1, ~pilot[7], "memory write once idle");
+    reg_write(A_REP + 16'd7, pilot[7]);
     spot_check("at the end", 2);
   endtask
 
