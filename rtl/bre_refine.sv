@@ -90,16 +90,20 @@ module bre_refine (
     end else begin
       case (state)
         IDLE:
-          if (start)
-            state <= detected ? LAUNCH : RECORD;
+          if (start & detected)
+            state <= LAUNCH;
+          else if (start)
+            state <= RECORD;
         LAUNCH:
           state <= PASS;
         PASS:
           if (pass_done)
             state <= SOLVE;
         SOLVE:
-          if (solver_done)
-            state <= stop ? RECORD : LAUNCH;
+          if (solver_done & stop)
+            state <= RECORD;
+          else if (solver_done)
+            state <= LAUNCH;
         RECORD:
           if (slot_free)
             state <= IDLE;
