@@ -170,7 +170,7 @@ address    name          type  reset        fields
 0x0006     THR_FREQ      RW    0x00001000   [31:0] frequency threshold, cycles per sample x 2^32
 0x0007     CLAMP_DELAY   RW    0x00000080   [15:0] largest delay step, samples x 256
 0x0008     CLAMP_FREQ    RW    0x01000000   [30:0] largest frequency step, cycles per sample x 2^32
-0x0009     DETECT_THR    RW    0x00010000   [31:0] detection threshold on the coarse peak power
+0x0009     DETECT_THR    RW    0x000000A0   [31:0] detection threshold on the coarse peak power
 0x000A     HYP           RW    0x0100FFFE   [7:0], [15:8], [23:16], [31:24]: signed bin offsets h0 to h3
 0x000B     DROPS         RO    0x00000000   [15:0] dropped bursts, saturating; a write clears it
 0x000C     BURSTS        RO    0x00000000   [15:0] accepted bursts, wrapping; a write clears it

@@ -286,12 +286,12 @@ are:
        fden = c.re^2 + c.im^2
 
    qf = floor(|fnum| x 256 / fden), limited to 65,535 (0 when fden = 0). The magnitude of the
-   frequency step is (31,292 qf) >> (2 log2 M - 9), negative when fnum < 0, then limited to
+   frequency step is (31,291 qf) >> (2 log2 M - 9), negative when fnum < 0, then limited to
    [-CLAMP_FREQ, +CLAMP_FREQ]. The new frequency is F + step (mod 2^32).
 
    The constant follows from the phase slope. Near the peak, P_m has the phase of the residual
    frequency delta at sample 2m, so Im(C conj(W)) / |C|^2 = pi delta M^2 / 3, and
-   delta x 2^32 = (3 x 2^24 / pi) qf / M^2 = 31,292 x 2^9 qf / 2^(2 log2 M).
+   delta x 2^32 = (3 x 2^24 / pi) qf / M^2 = 31,291 x 2^9 qf / 2^(2 log2 M).
 7. **Phase.** The CORDIC takes (c.re, c.im) to an angle a in cycles x 2^16: if c.re < 0 the vector
    is first negated and a starts at 32,768, else at 0; then for i = 0 to 14, if y >= 0 then
    x, y, a = x + (y >>> i), y - (x >>> i), a + A_i, else x - (y >>> i), y + (x >>> i), a - A_i,

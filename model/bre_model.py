@@ -66,7 +66,7 @@ SETTING_FIELDS = {
     REG_THR_FREQ: ("thr_freq", 0xFFFFFFFF, 0x00001000),
     REG_CLAMP_DELAY: ("clamp_delay", 0x0000FFFF, 0x00000080),
     REG_CLAMP_FREQ: ("clamp_freq", 0x7FFFFFFF, 0x01000000),
-    REG_DETECT_THR: ("detect_thr", 0xFFFFFFFF, 0x00010000),
+    REG_DETECT_THR: ("detect_thr", 0xFFFFFFFF, 0x000000A0),
     REG_HYP: ("hyp", 0xFFFFFFFF, 0x0100FFFE),
 }
 
@@ -79,7 +79,7 @@ class Settings:
     thr_freq: int = 0x1000
     clamp_delay: int = 0x80
     clamp_freq: int = 0x01000000
-    detect_thr: int = 0x00010000
+    detect_thr: int = 0x000000A0
     hyp: int = 0x0100FFFE
 
     def iterations_allowed(self):
@@ -439,7 +439,7 @@ def correlator_pass(samples, count, memories, k, phase, freq, span_code):
 # SOLVER
 
 CORDIC_ANGLES = [round_half_up(65536 * math.atan(2.0 ** -i) / (2 * math.pi)) for i in range(15)]
-FREQ_GAIN = 31292
+FREQ_GAIN = 31291
 
 
 def delay_split(delay, rounding=False):

@@ -142,7 +142,7 @@ module bre_regs (
 
   always_ff @(posedge setting_clk[6] or negedge rst_n) begin
     if (!rst_n)
-      detect_thr <= 32'h0001_0000;
+      detect_thr <= 32'h0000_00A0;
     else
       detect_thr <= acc_wdata;
   end

@@ -50,7 +50,7 @@ module bre_solver (
   localparam logic [5:0] FREQ_CLAMP     = 6'd43;
   localparam logic [5:0] LAST           = 6'd44;
 
-  localparam logic [23:0] PHASE_SLOPE = 24'd31292;
+  localparam logic [23:0] PHASE_SLOPE = 24'd31291;
 
   // SEQUENCER
   logic       running;
@@ -106,7 +106,7 @@ module bre_solver (
   logic [4:0] x_a_select;                     // s1.re, s0.re or c.re, v, b, c.im
   logic [6:0] x_b_select;                     // s1.re, s2.re, v, w1.re, w2.re, w.re, c.re
   logic [5:0] y_a_select;                     // s1.im, s0.im or c.im, v, b, c.re, qf
-  logic [6:0] y_b_select;                     // s1.im, s2.im, w1.im, w2.im, w.im, c.im, 31,292
+  logic [6:0] y_b_select;                     // s1.im, s2.im, w1.im, w2.im, w.im, c.im, 31,291
   logic [2:0] numerator_mode;
   logic [2:0] denominator_mode;
   logic [1:0] first;
@@ -676,7 +676,7 @@ module bre_solver (
 
   assign span_log = 4'd6 + {2'd0, span_code};
 
-  // (31,292 qf) >> (2 log2 M - 9), a shift of 3, 5, 7 or 9
+  // (31,291 qf) >> (2 log2 M - 9), a shift of 3, 5, 7 or 9
   always_comb begin
     case (span_code)
       2'd0:    freq_raw = 31'(y_product[47:3]);

@@ -83,7 +83,7 @@ module bre_tb;
       6:       return 32'h0000_1000;
       7:       return 32'h0000_0080;
       8:       return 32'h0100_0000;
-      9:       return 32'h0001_0000;
+      9:       return 32'h0000_00A0;
       10:      return 32'h0100_FFFE;
       default: return 32'h0;
     endcase
