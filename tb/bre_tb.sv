@@ -1107,8 +1107,10 @@ module bre_tb;
       fail($sformatf("read after a cut read frame gave %h", data));
 
     // counters clear on a write
-    reg_write(A_BURSTS, 32'h0);
-    reg_expect(A_BURSTS, '1, 32'h0, "BURSTS cleared");
+    for (int a = A_DROPS; a <= A_RECORDS; a++) begin
+      reg_write(16'(a), 32'hFFFF);
+      reg_expect(16'(a), '1, 32'h0, "counter cleared by a write");
+    end
     counters_touched = 1'b0;
 
     // memories and traffic
