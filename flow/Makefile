@@ -18,11 +18,24 @@ place: $(FLOW_RUN)/placed.odb
 
 # Each stage reruns only when the content of its inputs changes: the hash of
 # its inputs is rewritten only when it differs, and the stage depends on it.
+# A stage hashes only the sections of flow/settings.tcl that it reads.
 define inputs_hash
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) | sed 's/ .*\// /' > $@.new
+	@sha256sum $(filter-out FORCE flow/settings.tcl,$^) | sed 's/ .*\// /' > $@.new
+	$(if $(filter flow/settings.tcl,$^),@awk -v wanted=" RUN CORNERS $(SECTIONS_$(notdir $@)) " \
+		'/^# [A-Z]+$$/ {keep = index(wanted, " " $$2 " ")} keep' flow/settings.tcl | sha256sum | sed 's/-$$/settings.tcl/' >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+SECTIONS_scan =
+SECTIONS_floorplan = FLOORPLAN ROUTING
+SECTIONS_macros = MACROS
+SECTIONS_pins = PINS MACROS
+SECTIONS_taps = FLOORPLAN MACROS
+SECTIONS_power = POWER
+SECTIONS_place = PLACEMENT MACROS
+SECTIONS_stitch = SCAN
+SECTIONS_repair = PLACEMENT
 
 # RUN-TIME KIT VIEWS
 $(FLOW_RUN)/kit/%_TT_1p8V_25C.lib: $(KIT_SRAM)/lib/%_TT_1p8V_25C.lib
@@ -79,11 +92,12 @@ $(FLOW_RUN)/placed.odb: $(FLOW_RUN)/10_repair.odb
 	cp $< $@
 
 # REPORTS
-report: $(FLOW_RUN)/placed.odb
+# Reports and the check read the placed database as it stands.
+report:
 	$(OPENROAD) flow/report.tcl > $(FLOW_RUN)/logs/report.log 2>&1 || (tail -20 $(FLOW_RUN)/logs/report.log; false)
 	$(PYTHON_EXE) flow/image.py $(FLOW_RUN)/placed.def $(FLOW_RUN)/placed.png
 
-check: $(FLOW_RUN)/placed.odb
-	$(OPENROAD) scripts/check_floorplan.tcl
+check:
+	openroad -no_init -exit scripts/check_floorplan.tcl
 
 FORCE:

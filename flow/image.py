@@ -28,5 +28,10 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(def_path, options, True)
 view.max_hier()
+layers = view.begin_layers()
+while not layers.at_end():
+    if any(name in layers.current().source for name in ("met4", "met5")):
+        layers.current().visible = False
+    layers.next()
 view.zoom_fit()
 view.save_image(png_path, 900, 660)

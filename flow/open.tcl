@@ -1,4 +1,5 @@
 source flow/settings.tcl
+if {[info exists scenes]} { set corner_libs [dict filter $corner_libs key {*}$scenes] }
 
 define_corners {*}[dict keys $corner_libs]
 dict for {corner libs} $corner_libs {

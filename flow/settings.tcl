@@ -12,10 +12,7 @@ set corner_libs [dict create \
 
 # FLOORPLAN
 set utilization 0.44
-set utilization_tolerance 0.005         ;# at the floorplan
-set placed_growth 0.04                  ;# placement sizing and repair
 set aspect_ratio 1.4              ;# width over height
-set aspect_tolerance 0.05
 set core_margin 10.0
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -69,3 +66,8 @@ set scan_chain_ring 7             ;# chain 7
 # ROUTING
 set signal_layers met1-met5
 set clock_layers met3-met5
+
+# CHECKS
+set utilization_tolerance 0.005   ;# at the floorplan
+set placed_growth 0.04            ;# placement sizing and repair
+set aspect_tolerance 0.05

@@ -64,3 +64,17 @@ reason = "ring reset seen in the core domain, which holds ACK at the synchronize
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "asynchronous reset pins, released through two-stage synchronizers in their own domains"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/bre.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/bre.sdc"]
+
+# SRAM PINS
+[[timing.macro_pin]]
+name = ["*/u_sram/addr0*", "*/u_sram/addr1*", "*/u_sram/wmask0*"]
+reason = "the SRAM Liberty limits address and mask slews to 0.04 ns, which no cell meets; the SDC holds every pin to 1.0 ns"
