@@ -77,7 +77,17 @@ module bre_refine (
   assign iterations_next = iterations + 4'd1;
   assign stop = solver_converged | (iterations_next >= limit);
 
-  assign span_code = (iterations < 4'd3) ? span_sched[2*iterations[1:0] +: 2] : 2'd3;
+  // Span code registered per pass, to keep the context select out of the solver's first step
+  logic [1:0] span_next;
+
+  assign span_next = (iterations_next < 4'd3) ? span_sched[2*iterations_next[1:0] +: 2] : 2'd3;
+
+  always_ff @(posedge clk) begin
+    if ((state == IDLE) & start)
+      span_code <= span_sched[1:0];
+    else if ((state == SOLVE) & solver_done)
+      span_code <= span_next;
+  end
 
   // SEQUENCE
   logic step_done;

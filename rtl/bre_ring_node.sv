@@ -136,15 +136,15 @@ module bre_ring_node #(
   logic        read_answer_ok;
   logic        abort_slot;
 
-  logic [DEPTH-1:0]      stage_valid;
-  logic [DEPTH-1:0][7:0] stage_data;
-  logic [DEPTH-1:0][1:0] stage_kind;
+  logic [DEPTH-2:0]      stage_valid;   // the output register is the last of the DEPTH stages
+  logic [DEPTH-2:0][7:0] stage_data;
+  logic [DEPTH-2:0][1:0] stage_kind;
 
   assign can_issue = (req == ack_sync) & ~core_in_reset;
   assign answer_event = waiting & (req == ack_sync);
   assign lost_now = request_lost | core_in_reset;
 
-  assign first_in = stage_valid[DEPTH-2] & (stage_kind[DEPTH-2] == KIND_FIRST_CORE);
+  assign first_in = stage_valid[DEPTH-3] & (stage_kind[DEPTH-3] == KIND_FIRST_CORE);
   assign slot_free = ~slot_full | first_in;
   assign read_wanted = read_point | want_read;
   assign write_wanted = write_point | want_write;
@@ -235,11 +235,11 @@ module bre_ring_node #(
     if (!ring_rst_n)
       stage_valid <= '0;
     else
-      stage_valid <= {stage_valid[DEPTH-2:0], ring_in_valid & synced};
+      stage_valid <= {stage_valid[DEPTH-3:0], ring_in_valid & synced};
 
   always_ff @(posedge ring_clk) begin
-    stage_data <= {stage_data[DEPTH-2:0], ring_in_data};
-    stage_kind <= {stage_kind[DEPTH-2:0], kind_in};
+    stage_data <= {stage_data[DEPTH-3:0], ring_in_data};
+    stage_kind <= {stage_kind[DEPTH-3:0], kind_in};
   end
 
   // READ DATA SUBSTITUTION
@@ -252,8 +252,8 @@ module bre_ring_node #(
   logic        lost;
   logic [7:0]  out_byte;
 
-  assign last_valid = stage_valid[DEPTH-1];
-  assign last_kind = stage_kind[DEPTH-1];
+  assign last_valid = stage_valid[DEPTH-2];
+  assign last_kind = stage_kind[DEPTH-2];
 
   always_ff @(posedge ring_clk)
     if (first_in) begin
@@ -261,9 +261,10 @@ module bre_ring_node #(
       out_answered <= slot_answered | read_answer_ok;
     end
 
-  // An answer seen at the edge that loads the first data byte is still in time, because that byte
-  // comes straight from the held response. The response stays put until the tail is loaded, since
-  // the next read leaves no earlier than this edge and needs five core cycles to reach the bridge.
+  // An answer seen in the cycle before the edge that loads the first data byte into the output
+  // register is still in time, because that byte is taken straight from the held response. The
+  // response stays put until the tail is loaded, since the next read leaves no earlier than this
+  // edge and needs five core cycles to reach the bridge.
   assign read_ok = out_answered | (out_sent & answer_event & ~lost_now);
 
   always_ff @(posedge ring_clk)
@@ -276,13 +277,22 @@ module bre_ring_node #(
         tail <= {tail[15:0], 8'd0};
     end
 
-  assign out_byte = (last_kind == KIND_FORWARD)                ? stage_data[DEPTH-1] :
+  assign out_byte = (last_kind == KIND_FORWARD)                ? stage_data[DEPTH-2] :
                     (last_kind == KIND_TAIL)                   ? tail[23:16] :
                     (last_kind == KIND_FIRST_CORE && read_ok)  ? rsp_rdata[31:24] :
                                                                  8'd0;
 
-  assign ring_out_valid = last_valid;
-  assign ring_out_data = last_valid ? out_byte : 8'd0;
+  // OUTPUT REGISTER
+  // The held response crosses from the core clock, so it is registered here and never reaches the
+  // output pins through logic.
+  always_ff @(posedge ring_clk or negedge ring_rst_n)
+    if (!ring_rst_n)
+      ring_out_valid <= 1'b0;
+    else
+      ring_out_valid <= last_valid;
+
+  always_ff @(posedge ring_clk)
+    ring_out_data <= last_valid ? out_byte : 8'd0;
 
   // RING STATUS
   logic lost_set;
