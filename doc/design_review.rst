@@ -92,7 +92,7 @@ in the specification and the run or check that covers it. Bench runs are those o
      - high
      - Such a burst gets a record with SHORT and NO_DETECT in its turn and frees its bank. Clearing
        the enable also ends a burst being captured.
-     - bench run ``errors`` (cut at 100 and at 700 samples)
+     - bench run ``errors`` (cut at 100, 127, 128 and 700 samples, and by clearing the enable)
    * - R2-2
      - A ring reset cleared core-side handshake flops asynchronously, so a register write strobe could
        fall inside a flop's setup window.

@@ -25,11 +25,17 @@ converge        Default schedule, convergence and early stop, bursts over a spre
                 Doppler and phase.
 doppler         Doppler sweep across one hypothesis bin (0, +-0.25, +-0.5 bin); final error
                 against the tolerance below.
-backpressure    Random ``m_axis_tready``; records whole, in order, none lost.
-errors          Short bursts (before and after 128 samples), no free bank, no detection, the
-                dropped flag.
+backpressure    ``m_axis_tready`` held low until both record slots and both banks are full, so
+                two bursts are dropped and the next record carries DROPPED, then random
+                ``m_axis_tready``; records whole, in order, none lost.
+errors          Short bursts (cut at 100, 127, 128 and 700 samples, and by clearing the enable),
+                no free bank, no detection, the dropped flag set on one record and clear on the
+                next, samples in every cycle and every third cycle. Each counter is cleared by a
+                write from a non-zero count.
 ring            Register and memory access, readback, frames for other nodes, a write then a read
-                at the minimum gap, an aborted frame, memory access while running (refused).
+                at the minimum gap, an aborted frame, memory access while running (refused). A
+                window start swept in single cycles across a write of BURSTS, through the cycle
+                where the write must win.
 reset_core      Core reset in mid-burst and in each cycle of a ring transfer with both toggle
                 parities; an access in the first cycle after the reset ends.
 reset_ring      Ring reset released in each byte of a frame; a header in the first cycle after
@@ -38,7 +44,8 @@ reset_both      Both resets at their minimum lengths from a random state.
 overflow        A full-scale coherent burst, whose T sums wrap, and a -12 dBFS burst, which
                 does not wrap.
 settings        Settings written between window starts at the shortest spacing, distinct stamps,
-                and a no-detection burst after a refined one.
+                a no-detection burst after a refined one, and ITER_LIMIT 0, 9 and 15 (one, eight
+                and eight iterations).
 edges           Coarse lags near +63 and -64 samples, where replica indices fall outside the pilot.
 ==============  ===============================================================================
 
@@ -59,18 +66,28 @@ NAME/settings.hex   64      register writes: [63:48] burst index, [47:32] addres
                             b - 1 and before that of burst b (index 0: before the enable is set).
                             The list ends with a line of all ones.
 NAME/meta.hex       128     one line a burst: [47:0] stamp, [58:48] samples sent (1 to 1,024),
-                            [59] the burst is dropped, [95:64] cycles from this window start to
-                            the next, [103:96] cycles between samples. Ends with all ones.
+                            [59] the burst is dropped, [60] the enable is cleared after the
+                            samples sent and set again while the burst's samples go on, [61] the
+                            testbench places the window start around a write of BURSTS,
+                            [95:64] cycles from this window start to the next, [103:96] cycles
+                            between samples, [127:104] if not 0, ``m_axis_tready`` is held low
+                            from the start of the run until this many cycles after this window
+                            start. Ends with all ones.
 NAME/bursts.hex     24      1,024 samples a burst, in burst order, whatever is sent
 NAME/expect.hex     64      four beats a record, in record order. Ends with all ones.
 NAME/truth.hex      64      one line a burst: [31:0] true delay x 256, [63:32] true frequency
                             x 2^32 (both signed). Ends with all ones.
 ==================  ======  =======================================================================
 
-The bench sets CTRL.ENABLE after the index-0 writes and the preload. Runs whose records depend on
-timing that the model does not know (the reset runs, backpressure) compare the records that the
-model can predict, and check the rest by rule: order, sequence numbers, flags, no lost or duplicated
-record.
+The bench sets CTRL.ENABLE after the index-0 writes and the preload. The reset runs, whose records
+depend on timing that the model does not know, compare the records that the model can predict, and
+check the rest by rule: order, sequence numbers, flags, no lost or duplicated record. Where a run's
+bank state at a window start rests on unit timing, the generator bounds that timing and refuses a
+case whose drops are not certain.
+
+Of the same-cycle cases in the interface's table of meeting requests, only the counter write can be
+made at the ports. A MEM_ERR clear and a refusal are both ring requests, and the node issues one
+request at a time, so they never meet in one cycle.
 
 Tolerance
 ---------

@@ -23,7 +23,10 @@ BIN = 1.0 / 128
 SEARCH_CYCLES = (2560, 3600)
 ITERATION_OVERHEAD = 72
 RECORD_CYCLES = 10
+SEND_CYCLES = (4, 64)
 MARGIN = 100
+RACE_TRIALS = 8
+RACE_SPACING = 120
 
 
 @dataclass
@@ -37,6 +40,8 @@ class Burst:
     count: int = 1024
     spacing: int = 5000
     gap: int = 4
+    enable_cut: bool = False
+    race: bool = False
 
 
 @dataclass
@@ -47,6 +52,7 @@ class Run:
     writes: list = field(default_factory=list)
     stamp_base: int = 0x0000_1000_0000
     seed: int = 1
+    release: tuple = None
 
 
 def detect_writes():
@@ -94,19 +100,29 @@ def runs():
              Burst(44.05, -0.50 * BIN, 0.95, snr=20.0)],
             detect_writes(), stamp_base=0x0000_0D00_0000, seed=13),
         Run("backpressure",
-            ["Four bursts at the shortest spacing with default settings. The testbench drives",
-             "m_axis_tready at random. Every record arrives whole and in order."],
+            ["Eight bursts at the shortest spacing with default settings. m_axis_tready is held",
+             "low from the start until 500 cycles after the window start of burst 5. Bursts 2 and",
+             "3 then wait with both record slots full, so bursts 4 and 5 are dropped and burst 6",
+             "carries the dropped flag. After the release the testbench drives m_axis_tready at",
+             "random. Every record arrives whole and in order."],
             [Burst(-8.30, -0.70 * BIN, 0.20),
              Burst(25.15, 0.30 * BIN, 0.40),
              Burst(-40.45, -1.60 * BIN, 0.85),
-             Burst(9.05, 1.10 * BIN, 0.05)],
-            detect_writes(), stamp_base=0x0000_BB00_0000, seed=14),
+             Burst(9.05, 1.10 * BIN, 0.05),
+             Burst(-17.35, 0.85 * BIN, 0.55),
+             Burst(38.20, -0.95 * BIN, 0.30),
+             Burst(-2.15, 0.15 * BIN, 0.70),
+             Burst(29.40, -1.25 * BIN, 0.10)],
+            detect_writes(), stamp_base=0x0000_BB00_0000, seed=14, release=(5, 500)),
         Run("errors",
             ["Burst 1 stops after 100 samples and burst 2 after 700, each cut short by the next",
              "window start. Burst 3 is noise only and is not detected. Burst 5 stops after 50",
              "samples and burst 6 starts 300 cycles later, while burst 4 is refined and burst 5",
              "waits behind it, so burst 6 finds no free bank and is dropped. Burst 7 carries the",
-             "dropped flag. m_axis_tready stays high."],
+             "dropped flag and burst 8 no longer does. Bursts 8 and 9 are cut after 127 and 128",
+             "samples, so only burst 9 is searched. Burst 10 is cut after 300 samples by clearing",
+             "the enable, which is set again while its samples go on. Burst 9 has a sample every",
+             "three cycles and burst 11 one in every cycle. m_axis_tready stays high."],
             [Burst(-15.30, -0.40 * BIN, 0.10),
              Burst(22.20, 0.20 * BIN, 0.60, count=100),
              Burst(-4.35, -1.20 * BIN, 0.30, count=700),
@@ -114,15 +130,21 @@ def runs():
              Burst(33.10, 0.90 * BIN, 0.50, spacing=4200),
              Burst(-27.25, -0.10 * BIN, 0.75, count=50, spacing=300),
              Burst(11.40, 0.60 * BIN, 0.20),
-             Burst(-1.10, -1.70 * BIN, 0.90)],
+             Burst(-1.10, -1.70 * BIN, 0.90),
+             Burst(18.60, 0.70 * BIN, 0.35, count=127),
+             Burst(-36.15, -0.55 * BIN, 0.65, count=128, gap=3),
+             Burst(6.30, 1.45 * BIN, 0.15, count=300, enable_cut=True),
+             Burst(-20.45, 0.05 * BIN, 0.80, gap=1)],
             detect_writes(), stamp_base=0x0000_E000_0000, seed=15),
         Run("ring",
-            ["Three bursts at the shortest spacing with default settings, so memory windows are",
-             "busy while the testbench makes its ring accesses. Memory writes during the bursts",
-             "are refused and leave the pilot intact."],
-            [Burst(16.35, 0.15 * BIN, 0.45),
-             Burst(-30.20, -0.85 * BIN, 0.10),
-             Burst(2.45, -1.35 * BIN, 0.70)],
+            ["Eight one-sample bursts, each window start placed by the testbench around a write",
+             "of BURSTS, then three bursts at the shortest spacing with default settings, so",
+             "memory windows are busy while the testbench makes its ring accesses. Memory writes",
+             "during the bursts are refused and leave the pilot intact."],
+            [Burst(noise_only=True, count=1, spacing=RACE_SPACING, race=True)] * RACE_TRIALS
+            + [Burst(16.35, 0.15 * BIN, 0.45),
+               Burst(-30.20, -0.85 * BIN, 0.10),
+               Burst(2.45, -1.35 * BIN, 0.70)],
             detect_writes(), stamp_base=0x0000_2100_0000, seed=16),
         Run("reset_core",
             ["Four bursts at the shortest spacing. A core reset clears the settings and the",
@@ -161,13 +183,17 @@ def runs():
              "with ITER_LIMIT 3, burst 2 with span codes 1, 2, 3 and a smaller delay clamp,",
              "burst 3 with hypotheses 0, 1, 2, 3 and looser thresholds, burst 4 with DETECT_THR",
              "all ones, so it is not detected after a refined burst, and burst 5 with ITER_LIMIT",
-             "0, which gives one iteration. Stamps run up to the top of the 48-bit range."],
+             "0, which gives one iteration. Bursts 6 and 7 run with ITER_LIMIT 9 and 15 and",
+             "both thresholds 0, so each stops after eight iterations. Stamps run up to the top",
+             "of the 48-bit range."],
             [Burst(14.30, 0.40 * BIN, 0.30),
              Burst(-22.15, -0.60 * BIN, 0.75),
              Burst(8.40, -1.25 * BIN, 0.50),
              Burst(-35.25, 2.30 * BIN, 0.20),
              Burst(20.10, 0.10 * BIN, 0.90),
-             Burst(-3.20, -0.30 * BIN, 0.60)],
+             Burst(-3.20, -0.30 * BIN, 0.60),
+             Burst(31.05, 0.65 * BIN, 0.40),
+             Burst(-9.45, -0.80 * BIN, 0.85)],
             detect_writes() + [(1, bm.REG_ITER_LIMIT, 3),
                                (2, bm.REG_ITER_LIMIT, 8), (2, bm.REG_SPAN_SCHED, 0x39),
                                (2, bm.REG_CLAMP_DELAY, 0x40),
@@ -176,7 +202,9 @@ def runs():
                                (3, bm.REG_SPAN_SCHED, 0x24),
                                (4, bm.REG_DETECT_THR, 0xFFFFFFFF),
                                (5, bm.REG_DETECT_THR, DETECT), (5, bm.REG_ITER_LIMIT, 0),
-                               (5, bm.REG_HYP, 0x0100FFFE)],
+                               (5, bm.REG_HYP, 0x0100FFFE),
+                               (6, bm.REG_ITER_LIMIT, 9), (6, bm.REG_THR_DELAY, 0),
+                               (6, bm.REG_THR_FREQ, 0), (7, bm.REG_ITER_LIMIT, 15)],
             stamp_base=0xFFFF_FFFF_0000, seed=21),
         Run("edges",
             ["Delays near the ends of the coarse range, coarse lags 63 and 64 (-64 samples),",
@@ -219,9 +247,15 @@ def simulate(run, pilot, memories, rounding=False):
     banks = []
     search_free = (0, 0)
     last_record = (0, 0)
+    sent = [(0, 0), (0, 0)]
     sequence = 0
     pending_drop = False
     start = 0
+
+    release = 0
+    if run.release is not None:
+        release_burst, release_cycles = run.release
+        release = sum(burst.spacing for burst in run.bursts[:release_burst]) + release_cycles
 
     for index, burst in enumerate(run.bursts):
         for write_index, address, data in run.writes:
@@ -252,18 +286,24 @@ def simulate(run, pilot, memories, rounding=False):
         if burst.count < 1024:
             if index + 1 == len(run.bursts):
                 raise ValueError(f"{run.name}: a short burst needs a window start after it")
-            capture_end = start + burst.spacing
+            capture_end = (start + (burst.count - 1) * burst.gap, start + burst.spacing)
         else:
-            capture_end = start + 1023 * burst.gap
+            capture_end = (start + 1023 * burst.gap,) * 2
         if burst.count >= 128:
             first = start + 127 * burst.gap
             search_done = tuple(max(first, free) + cycles for free, cycles in zip(search_free, SEARCH_CYCLES))
             search_free = search_done
         else:
-            search_done = (capture_end, capture_end)
-        refine_start = tuple(max(capture_end, done, previous) for done, previous in zip(search_done, last_record))
+            search_done = capture_end
+        refine_start = tuple(max(end, done, previous)
+                             for end, done, previous in zip(capture_end, search_done, last_record))
         cycles = refine_cycles(refined) if coarse.detected else (0, RECORD_CYCLES)
-        last_record = (refine_start[0] + cycles[0], refine_start[1] + cycles[1])
+        refine_end = (refine_start[0] + cycles[0], refine_start[1] + cycles[1])
+
+        # result slots: a record is written once the record two before it has left
+        last_record = tuple(max(end, free) for end, free in zip(refine_end, sent[-2]))
+        sent.append(tuple(max(written, release, previous) + cycles
+                          for written, previous, cycles in zip(last_record, sent[-1], SEND_CYCLES)))
         banks = [bank for bank in banks if bank[1] > start - MARGIN] + [last_record]
         start += burst.spacing
 
@@ -292,8 +332,11 @@ def truth_line(burst):
     return bm.unsigned(delay, 32) | (bm.unsigned(freq, 32) << 32)
 
 
-def meta_line(burst, outcome):
+def meta_line(run, index, burst, outcome):
     value = outcome.stamp | (burst.count << 48) | (int(outcome.dropped) << 59)
+    value |= (int(burst.enable_cut) << 60) | (int(burst.race) << 61)
+    if run.release is not None and run.release[0] == index:
+        value |= run.release[1] << 104
     return value | (burst.spacing << 64) | (burst.gap << 96)
 
 
@@ -301,7 +344,8 @@ def write_run(folder, run, outcomes):
     os.makedirs(folder, exist_ok=True)
     writes = [(index << 48) | (address << 32) | data for index, address, data in run.writes]
     write_hex(os.path.join(folder, "settings.hex"), 64, writes, run.scenario, ALL_ONES_64)
-    meta = [meta_line(burst, outcome) for burst, outcome in zip(run.bursts, outcomes)]
+    meta = [meta_line(run, index, burst, outcome)
+            for index, (burst, outcome) in enumerate(zip(run.bursts, outcomes))]
     write_hex(os.path.join(folder, "meta.hex"), 128, meta, end=ALL_ONES_128)
     samples = [bm.burst_word(sample) for outcome in outcomes for sample in outcome.samples]
     write_hex(os.path.join(folder, "bursts.hex"), 24, samples)
@@ -350,11 +394,20 @@ def check(run, outcomes):
             misses.append("the wrap pattern differs from the scenario")
     if run.name == "doppler":
         misses += tolerance_misses(run, outcomes)
-    if run.name == "errors":
-        if [outcome.dropped for outcome in outcomes] != [False] * 6 + [True, False]:
+    if run.name == "backpressure":
+        if [outcome.dropped for outcome in outcomes] != [False] * 4 + [True, True, False, False]:
             misses.append("the drop pattern differs from the scenario")
-        if [outcome.coarse.detected for outcome in records] != [True, False, True, False, True, False, True]:
+    if run.name == "errors":
+        if [outcome.dropped for outcome in outcomes] != [False] * 6 + [True] + [False] * 5:
+            misses.append("the drop pattern differs from the scenario")
+        if [outcome.coarse.detected for outcome in records] != [True, False, True, False, True, False, True,
+                                                                 False, True, True, True]:
             misses.append("the detection pattern differs from the scenario")
+        if outcomes[8].coarse.peak != 0 or outcomes[9].coarse.peak == 0:
+            misses.append("the search does not start at exactly 128 samples")
+    if run.name == "settings":
+        if [outcome.refined.iterations for outcome in outcomes[5:8]] != [1, 8, 8]:
+            misses.append("ITER_LIMIT 0, 9 and 15 do not give one, eight and eight iterations")
     if run.name == "overflow":
         if [outcome.refined.wrapped for outcome in outcomes] != [True, False]:
             misses.append("the wrap pattern differs from the scenario")

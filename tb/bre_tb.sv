@@ -287,6 +287,18 @@ module bre_tb;
     return (meta[b][103:96] == 0) ? 1 : int'(meta[b][103:96]);
   endfunction
 
+  function automatic bit meta_enable_cut(input int b);
+    return meta[b][60];
+  endfunction
+
+  function automatic bit meta_race(input int b);
+    return meta[b][61];
+  endfunction
+
+  function automatic int meta_release(input int b);
+    return int'(meta[b][127:104]);
+  endfunction
+
   function automatic int setting_burst(input int i);
     return int'(settings[i][63:48]);
   endfunction
@@ -546,6 +558,21 @@ module bre_tb;
     stamp = random_stamp();
   endtask
 
+  task automatic mark_window_start(input int b);
+    burst_started[b] = 1'b1;
+    burst_epoch[b] = enabled ? core_epoch : EPOCH_NONE;
+    burst_iter_limit[b] = shadow[A_ITER_LIMIT];
+    burst_span_sched[b] = shadow[A_SPAN_SCHED];
+    burst_hyp[b] = shadow[A_HYP];
+  endtask
+
+  task automatic drive_sample(input int b, input int i);
+    s_axis_tvalid = 1'b1;
+    s_axis_tuser = (i == 0);
+    s_axis_tdata = samples[b * 1024 + i];
+    stamp = (i == 0) ? meta_stamp(b) : random_stamp();
+  endtask
+
   task automatic drive_burst(input int b, input bit last);
     int count;
     int interval;
@@ -556,23 +583,19 @@ module bre_tb;
     length = last ? (count - 1) * interval + 1 : meta_spacing(b);
     if (!settings_done[b])
       fail($sformatf("settings of burst %0d were not written before its window start", b));
+    if (meta_enable_cut(b)) begin
+      drive_enable_cut(b);
+      return;
+    end
     burst_sent[b] = 0;
     for (int k = 0; k < length && !stream_stop; k++) begin
       @(posedge clk);
       #(DRIVE_DELAY);
       i = k / interval;
       if (k % interval == 0 && i < count) begin
-        s_axis_tvalid = 1'b1;
-        s_axis_tuser = (i == 0);
-        s_axis_tdata = samples[b * 1024 + i];
-        stamp = (i == 0) ? meta_stamp(b) : random_stamp();
-        if (i == 0) begin
-          burst_started[b] = 1'b1;
-          burst_epoch[b] = enabled ? core_epoch : EPOCH_NONE;
-          burst_iter_limit[b] = shadow[A_ITER_LIMIT];
-          burst_span_sched[b] = shadow[A_SPAN_SCHED];
-          burst_hyp[b] = shadow[A_HYP];
-        end
+        drive_sample(b, i);
+        if (i == 0)
+          mark_window_start(b);
         burst_sent[b] = i + 1;
         burst_last_edge[b] = core_cycle;
         if (i == count - 1)
@@ -582,6 +605,62 @@ module bre_tb;
       end
     end
     burst_sampled[b] = 1'b1;
+    burst_ended[b] = 1'b1;
+  endtask
+
+  // The enable is cleared after the burst's samples and set again while the samples of the same burst go on, which
+  // the engine must not take.
+  localparam int AFTER_CUT = 96;
+
+  task automatic drive_enable_cut(input int b);
+    int count;
+    int interval;
+    int i;
+    longint first_edge;
+    count = meta_samples(b);
+    interval = meta_interval(b);
+    if (count + 2 * AFTER_CUT > 1024)
+      fail($sformatf("burst %0d is cut by the enable too late to send samples after the cut", b));
+    burst_sent[b] = 0;
+    first_edge = core_cycle + 1;
+    i = 0;
+    while (i < count + 2 * AFTER_CUT) begin
+      if (i == count || i == count + AFTER_CUT) begin
+        drive_idle_sample();
+        reg_write(A_CTRL, 32'(i > count));
+        ring_take();
+        ring_settle();
+        ring_give();
+        reg_expect(A_CTRL, 32'h1, 32'(i > count), "enable around a burst cut by the enable");
+      end
+      for (int k = 0; k < interval; k++) begin
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        if (k > 0) begin
+          drive_idle_sample();
+        end else begin
+          drive_sample(b, i);
+          if (i == 0)
+            mark_window_start(b);
+          if (i < count) begin
+            burst_sent[b] = i + 1;
+            burst_last_edge[b] = core_cycle;
+          end
+        end
+      end
+      i++;
+    end
+    if (interval == 1) begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      drive_idle_sample();
+    end
+    burst_sampled[b] = 1'b1;
+    while (core_cycle - first_edge < meta_spacing(b) - 1 && !stream_stop) begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      drive_idle_sample();
+    end
     burst_ended[b] = 1'b1;
   endtask
 
@@ -709,6 +788,7 @@ module bre_tb;
                                  "iterations", "peak"};
 
   int     records_seen = 0;
+  int     dropped_records = 0;
   int     epoch_records = 0;
   int     epoch_skipped = 0;
   int     last_burst = -1;
@@ -852,6 +932,8 @@ module bre_tb;
     if (iterations > 0 && (cycles + iterations - 1) / iterations > iteration_cycles_max)
       iteration_cycles_max = (cycles + iterations - 1) / iterations;
 
+    if (beats[0][58])
+      dropped_records++;
     last_burst = b;
     epoch_records++;
     epoch_skipped += skipped;
@@ -1016,33 +1098,52 @@ module bre_tb;
     final_checks();
   endtask
 
+  // Every counter holds a count here, so each clear is seen.
+  task automatic run_errors();
+    run_plain();
+    if (epoch_skipped == 0)
+      fail("the errors run drops no burst, so DROPS is never cleared from a count");
+    for (int a = A_DROPS; a <= A_RECORDS; a++) begin
+      reg_write(16'(a), 32'($urandom));
+      reg_expect(16'(a), '1, 32'h0, "counter cleared by a write");
+    end
+  endtask
+
+  int release_burst = -1;
+
   task automatic run_backpressure();
-    strict = 1'b0;
-    ready_mode = READY_RANDOM;
-    ready_percent = 40;
+    for (int b = 0; b < burst_count; b++)
+      if (meta_release(b) != 0)
+        release_burst = b;
+    if (release_burst < 0)
+      fail("the backpressure case gives no point to release m_axis_tready");
+    ready_mode = READY_BLOCKED;
     start_engine();
     stream_done = 1'b0;
     fork
       drive_stream(0, burst_count - 1);
       settings_stream(0, burst_count - 1);
       begin
-        wait (records_seen >= 1);
-        ready_mode = READY_BLOCKED;
-        core_edges(4 * meta_spacing(0) + 3000);
+        wait (burst_started[release_burst]);
+        core_edges(meta_release(release_burst));
         if (!m_axis_tvalid)
           fail("no record offered while tready is held low; m_axis_tvalid must not wait for tready");
         ready_mode = READY_RANDOM;
-        ready_percent = 25;
+        ready_percent = 40;
       end
     join_none
     wait (stream_done);
     wait_records(20000);
     final_checks();
+    if (epoch_skipped == 0 || dropped_records == 0)
+      fail($sformatf("%0d bursts dropped and %0d records with DROPPED while the results were blocked", epoch_skipped,
+                     dropped_records));
   endtask
 
   logic [15:0] unmapped [5] = '{16'h000E, 16'h0FFF, 16'h1900, 16'h8000, 16'hFFFE};
 
   task automatic run_ring();
+    int races;
     logic [31:0] value;
     logic [31:0] data;
     bit seen;
@@ -1115,12 +1216,18 @@ module bre_tb;
 
     // memories and traffic
     start_engine();
+    races = 0;
+    while (races < burst_count && meta_race(races))
+      races++;
+    if (races == 0 || races == burst_count)
+      fail("the ring run needs race trials followed by bursts");
+    race_trials(races);
     stream_done = 1'b0;
     fork
-      drive_stream(0, burst_count - 1);
-      settings_stream(0, burst_count - 1);
+      drive_stream(races, burst_count - 1);
+      settings_stream(races, burst_count - 1);
     join_none
-    wait (burst_started[0]);
+    wait (burst_started[races]);
     core_edges(200);
     reg_expect(A_STATUS, 32'h7, 32'h0, "STATUS while running");
     reg_write(A_REP + 16'd5, ~pilot[5]);
@@ -1308,6 +1415,78 @@ module bre_tb;
     if (epoch_records == 0)
       fail("no record after the core reset");
     final_checks();
+  endtask
+
+  // COUNTER RACE
+
+  // The window start follows the ring edge that takes the last byte of a BURSTS write by a swept number of core
+  // cycles. From late to early, BURSTS reads 1 while the burst comes after the write and 0 once it meets or precedes
+  // it. The trial where the reading first falls starts from 1, so the write must win in that cycle, where a lost
+  // write reads 2.
+  localparam int RACE_EARLIEST = 0;
+
+  task automatic race_trial(input int b, input int offset, output logic [31:0] count);
+    bit seen;
+    int frame;
+    longint t0;
+    longint start;
+    ring_take();
+    ring_idle(2);
+    start = ring_cycle + 1 + TRIAL_LEAD;
+    pulse_done = 1'b0;
+    fork
+      begin
+        while (ring_cycle < start + 6)
+          @(posedge ring_clk);
+        core_edges(offset);
+        #(DRIVE_DELAY);
+        drive_sample(b, 0);
+        mark_window_start(b);
+        burst_sent[b] = 1;
+        burst_last_edge[b] = core_cycle;
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        drive_idle_sample();
+        burst_sampled[b] = 1'b1;
+        burst_ended[b] = 1'b1;
+        pulse_done = 1'b1;
+      end
+    join_none
+    ring_idle(TRIAL_LEAD);
+    send_frame(NODE_ID, 1'b0, A_BURSTS, 32'hFFFF, 7, frame, t0);
+    wait (pulse_done);
+    if (t0 != start)
+      fail($sformatf("race trial header at ring edge %0d, planned %0d", t0, start));
+    ring_settle();
+    raw_read(A_BURSTS, count, seen);
+    ring_give();
+    if (!seen)
+      fail("BURSTS read after a race trial was not forwarded");
+    note_write(A_BURSTS, 32'hFFFF);
+  endtask
+
+  task automatic race_trials(input int trials);
+    logic [31:0] count [MAX_BURSTS];
+    string readings;
+    int fall;
+    readings = "";
+    fall = -1;
+    for (int t = 0; t < trials; t++) begin
+      race_trial(t, RACE_EARLIEST + trials - 1 - t, count[t]);
+      readings = {readings, $sformatf(" %0d", count[t])};
+    end
+    $display("BURSTS after the race trials, latest first:%s", readings);
+    for (int t = 0; t < trials; t++) begin
+      if (count[t] > 1)
+        fail($sformatf("BURSTS reads %0d after a write that met a window start, offset %0d", count[t],
+                       RACE_EARLIEST + trials - 1 - t));
+      if (t > 0 && count[t] > count[t - 1])
+        fail($sformatf("BURSTS readings rise as the window start moves earlier:%s", readings));
+      if (count[t] == 0 && fall < 0)
+        fall = t;
+    end
+    if (fall <= 0)
+      fail($sformatf("the race trials do not straddle the write:%s", readings));
   endtask
 
   // RING RESET TRIALS
@@ -1646,8 +1825,10 @@ module bre_tb;
         ready_percent = 60;
         run_plain();
       end
-      "doppler", "errors", "overflow", "settings":
+      "doppler", "overflow", "settings":
         run_plain();
+      "errors":
+        run_errors();
       "backpressure":
         run_backpressure();
       "ring":
