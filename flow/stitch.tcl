@@ -67,18 +67,41 @@ foreach cell [all_registers -fall_clock {clk ring_clk}] { dict set falling [sta:
 # A flop whose output feeds only the data pin of another flop of its domain
 # (a synchronizer stage, say) is shifted straight into that flop, so that its
 # output gains no other load and no chain ends on it.
+proc is_buffer {inst} {
+    return [regexp {__(buf|clkbuf|dlygate|dlymetal)_} [[$inst getMaster] getName]]
+}
+
+# The sinks of a net through placement buffers, and whether a port is among them.
+proc net_loads {net} {
+    set found {}
+    set port 0
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[llength [$net getBTerms]]} { set port 1 }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![is_buffer $inst]} { lappend found $iterm; continue }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return [list $found $port]
+}
+
 set next {}
 set has_previous {}
 dict for {inst clock} $domain {
-    set q [$inst findITerm Q]
-    set net [$q getNet]
+    set net [[$inst findITerm Q] getNet]
     if {$net eq "NULL"} continue
-    set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $sinks] != 1 || [llength [$net getBTerms]]} continue
+    lassign [net_loads $net] sinks port
+    if {[llength $sinks] != 1 || $port} continue
     set sink [lindex $sinks 0]
     set target [$sink getInst]
     if {[[$sink getMTerm] getName] ne "D" || ![dict exists $domain $target]} continue
-    if {[dict get $domain $target] ne $clock || $target eq $inst} continue
+    if {[dict get $domain $target] ne $clock || $target eq $inst || [dict exists $has_previous $target]} continue
     dict set next $inst $target
     dict set has_previous $target 1
 }
