@@ -134,4 +134,4 @@ Ring
     input  acc_ready, input [31:0] acc_rdata
 
 ``acc_valid`` is a one-cycle pulse. The register file answers with ``acc_ready`` (and the read data)
-one cycle later for a register, and three cycles later for a memory window.
+one cycle later for a register, and four cycles later for a memory window.

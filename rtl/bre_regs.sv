@@ -217,19 +217,24 @@ module bre_regs (
   // Only the chip selects reset, so a reset never moves an address under a write.
   logic       window_step1;
   logic       window_step2;
+  logic       window_step3;
   logic [3:0] read_step1;
   logic [3:0] read_step2;
+  logic       ref_step3;
   logic [31:0] memory_value;
+  logic [31:0] ref_hold;     // u_ref read data, taken at the macro
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_en <= 4'b0000;
       window_step1 <= 1'b0;
       window_step2 <= 1'b0;
+      window_step3 <= 1'b0;
     end else begin
       mem_en <= (acc_valid & idle) ? window : 4'b0000;
       window_step1 <= window_access;
       window_step2 <= window_step1;
+      window_step3 <= window_step2;
     end
   end
 
@@ -239,20 +244,26 @@ module bre_regs (
     mem_wdata <= acc_wdata;
     read_step1 <= (acc_valid & idle & acc_read) ? window : 4'b0000;
     read_step2 <= read_step1;
+    ref_step3 <= read_step2[3];
   end
+
+  // u_ref sits at the far side of the block from the register file, so its read data is
+  // registered first and takes one more cycle.
+  always_ff @(posedge clk)
+    if (read_step2[3])
+      ref_hold <= ref_rdata;
 
   assign memory_value = ({32{read_step2[0]}} & rep_rdata)
                       | ({32{read_step2[1]}} & der1_rdata)
-                      | ({32{read_step2[2]}} & der2_rdata)
-                      | ({32{read_step2[3]}} & ref_rdata);
+                      | ({32{read_step2[2]}} & der2_rdata);
 
   // ANSWER
-  // Registers answer one cycle after the request, memory windows three cycles after it.
+  // Registers answer one cycle after the request, memory windows four cycles after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       acc_ready <= 1'b0;
     else
-      acc_ready <= (acc_valid & ~(|window)) | window_step2;
+      acc_ready <= (acc_valid & ~(|window)) | window_step3;
   end
 
   always_ff @(posedge clk) begin
@@ -260,6 +271,8 @@ module bre_regs (
       acc_rdata <= register_value;
     else if (window_step2)
       acc_rdata <= memory_value;
+    else if (ref_step3)
+      acc_rdata <= ref_hold;
   end
 
 endmodule
