@@ -2,6 +2,10 @@ source flow/open.tcl
 open_stage 9_stitch
 
 # ELECTRICAL REPAIR
+# Repair skips nets held by case analysis, so the scan and test enables are
+# left free here to get their buffer trees.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
 
