@@ -456,3 +456,54 @@ so the macros' paths are timed with a 10% derate and every figure that rests on 
 
 The replica memories hold the pilot p, its first derivative dp/dn and its second derivative
 d^2p/dn^2, per sample and in the same scale, because the solver's Taylor expansion assumes it.
+
+Floorplan
+---------
+
+The outline follows from the synthesized area at 44% utilization, where utilization is the placed
+instance area (cells, taps and macros) over the core area. With the full-adder mapping the cells
+come to about 0.61 mm2 after scan replacement, the taps to about 0.08 mm2 and the nine macros to
+2.373 mm2, so the core needs about (0.61 + 0.08 + 2.373) / 0.44 = 6.96 mm2, or about 3,120 x
+2,230 um at 1.4:1. The flow sizes the core from the netlist it is given and keeps a 10 um margin to
+the die. The outline is fixed at RTL freeze.
+
+We stack the rows by data flow, south to north:
+
+================================  ==========  ==========================================================
+row                               height      content
+================================  ==========  ==========================================================
+south strip                       80 um       replica far-port read registers, clock and reset entry
+replica row                       416.5 um    ``u_rep``, ``u_der1``, ``u_der2``, flipped (MX), port 0 north
+correlator band                   520 um      capture (west), correlator and NCO, solver, registers,
+                                              result unit (east)
+bank row                          416.5 um    ``u_bb0e``, ``u_bb1e``, ``u_bb0o``, ``u_bb1o`` (R0), port 0 south
+coarse band                       rest        FFT engine and peak search
+FFT row and north strip           397.5 um    ``u_fftw``, ``u_ref`` at the centre (R0); ring node north-east
+================================  ==========  ==========================================================
+
+The three replica macros are 683 um wide and stand 200 um apart, so the 96 read bits of their far
+ports run north through the gaps. The four bank macros stand 55 um apart and the FFT pair 60 um.
+Each macro's top edge sits 0.8 um above a multiple of 6.9 um, which the router needs to reach its
+pins. Halos of 5 um and soft blockages at the channel mouths keep cells out of the channels'
+ends. The read buses converge on the correlator from three sides, so the correlator band is placed
+at a density limit of 40% while the block as a whole is placed at 50%.
+
+Power grid
+----------
+
+The grid uses met1 rails under the rows, met4 straps (vertical, 1.6 um every 27.14 um) and met5
+straps (horizontal, 1.6 um every 27.2 um). Each macro's met4 supply pins are joined by met5 straps
+across it. The block pins of VPWR and VGND are the ends of every met5 strap on the east and west
+edges, where the chip feeds the block, so static IR analysis takes those points as its sources
+with 6 mW for each macro. Signals route on met1 to met5.
+
+Clock tree
+----------
+
+``clk`` enters at the south edge centre. At the slow corner a clkbuf_16 spine repeated about every
+millimetre costs about 0.46 ns/mm, the input buffer 0.25 ns, a clock gate 0.4 to 0.5 ns and two
+leaf levels about 0.65 ns. The farthest sinks (the ring-side registers and the FFT macros) lie about
+2.9 mm from the root in Manhattan distance, which puts them near 2.7 ns against the specification's
+3.0 ns limit on every flop and macro clock pin. A stock tree with 300 to 500 um buffer spacing
+would miss it, so the spine is placed by script and each band gets its own insertion budget.
+``ring_clk`` drives only the ring node's 257 registers, from a small tree under the north-east pins.

@@ -25,9 +25,10 @@ export FAST_LIB_FILES = $(KIT_CELLS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIO
 override export LIB_FILES = $(SLOW_LIB_FILES)
 
 # SYNTHESIS
-# ABC's area script maps for delay here. Without the adder map and with
-# -noabc, adders become parallel-prefix trees instead of ripple chains.
+# ABC's area script maps for delay here. With -noabc the RTL's own
+# parallel-prefix adders stay trees. The stock adder map turns the
+# multipliers' carry-save rows into full-adder cells: 75,000 cells in
+# place of 129,000, and no global-route overflow at placement.
 export ABC_AREA = 1
-export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
