@@ -49,8 +49,8 @@ module bre_butterfly (
 
   complex_t         in_value;
   complex_t         collect [3];
-  complex_t         hold [4];
-  rotation_t        rotation [1:3];
+  complex_t [3:0]   hold;
+  rotation_t [3:1]  rotation;
   logic [1:0]       turns1;
   logic [1:0]       turns3;
   logic [1:0][17:0] operand1;          // [1] real, [0] imaginary
@@ -60,7 +60,7 @@ module bre_butterfly (
   logic [1:0]       negates_im;
   logic [1:0][17:0] total;
 
-  assign in_value = '{re: in_re, im: in_im};
+  assign in_value = {in_re, in_im};
 
   // COLLECT AND HOLD
   always_ff @(posedge clk) begin

@@ -52,6 +52,8 @@ module bre_corr_mult #(
     logic [15:0]                second;
     logic                       last_first;
     logic                       last_second;
+    logic [2:0]                 previous_re;
+    logic [2:0]                 previous_im;
 
     first = IMAG ? y_im : y_re;
     second = IMAG ? y_re : y_im;
@@ -62,8 +64,10 @@ module bre_corr_mult #(
 
     // negate bits ride in the gap below the next row
     for (int digit = 1; digit < DIGITS; digit++) begin
-      rows[digit] = rows[digit] | (WIDTH'(r_re[digit-1][0]) << (2 * digit - 2));
-      rows[DIGITS+digit] = rows[DIGITS+digit] | (WIDTH'(r_im[digit-1][0] ^ IMAG) << (2 * digit - 2));
+      previous_re = r_re[digit-1];
+      previous_im = r_im[digit-1];
+      rows[digit] = rows[digit] | (WIDTH'(previous_re[0]) << (2 * digit - 2));
+      rows[DIGITS+digit] = rows[DIGITS+digit] | (WIDTH'(previous_im[0] ^ IMAG) << (2 * digit - 2));
     end
 
     last_first = r_re[DIGITS-1][0];

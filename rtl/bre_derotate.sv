@@ -46,6 +46,8 @@ module bre_derotate (
     logic [ROWS-1:0][WIDTH-1:0] rows;
     logic                       last_a;
     logic                       last_b;
+    logic [2:0]                 previous_a;
+    logic [2:0]                 previous_b;
 
     for (int digit = 0; digit < DIGITS; digit++) begin
       rows[digit] = booth_row(multiplicand_a, a_digits[digit], 1'b0, digit);
@@ -54,8 +56,10 @@ module bre_derotate (
 
     // negate bits ride in the gap below the next row
     for (int digit = 1; digit < DIGITS; digit++) begin
-      rows[digit] = rows[digit] | (WIDTH'(a_digits[digit-1][0]) << (2 * digit - 2));
-      rows[DIGITS+digit] = rows[DIGITS+digit] | (WIDTH'(b_digits[digit-1][0] ^ flip_b) << (2 * digit - 2));
+      previous_a = a_digits[digit-1];
+      previous_b = b_digits[digit-1];
+      rows[digit] = rows[digit] | (WIDTH'(previous_a[0]) << (2 * digit - 2));
+      rows[DIGITS+digit] = rows[DIGITS+digit] | (WIDTH'(previous_b[0] ^ flip_b) << (2 * digit - 2));
     end
 
     last_a = a_digits[DIGITS-1][0];
