@@ -199,6 +199,8 @@ memory window access while STATUS.IDLE = 0              refused: a write is drop
 memory window access while STATUS.IDLE = 1              performed; no search or pass can start, since the
                                                         enable is clear and no bank is busy
 counter write in the cycle it would count               the write wins; the count is lost
+setting written in the cycle of a window start          that burst keeps the old value; the new one applies
+                                                        from the next window start
 MEM_ERR write of 1 in the cycle a refusal sets it       the bit stays set
 ring frame during a core reset                          not performed, LOST set (see Ring)
 core reset during a transfer on the result stream       the record is lost; ``m_axis_tvalid`` falls

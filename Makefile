@@ -1,0 +1,32 @@
+FLOW_RUN ?= build/flow
+FLOW = $(MAKE) --no-print-directory -f flow/Makefile FLOW_RUN=$(FLOW_RUN)
+
+.PHONY: test cases bench function synth place check early
+
+# LANDING CHECKS
+test:
+	scripts/run_tests.sh
+
+# MODEL AND CASES
+cases:
+	python3 model/make_cases.py
+
+# FUNCTION
+bench:
+	signoff run signoff/bre.toml --only lock,design,bench --out build/signoff_bench
+
+function:
+	signoff run signoff/bre.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
+
+# FLOW
+synth:
+	$(FLOW) synth
+
+place:
+	$(FLOW) place
+
+check:
+	$(FLOW) check
+
+early: place
+	signoff run signoff/bre.toml --early $(FLOW_RUN)/placed.odb --out build/signoff_early
