@@ -31,6 +31,16 @@ else
     fi
 fi
 [ -s "$out/chains.txt" ] || { echo "SCAN FAIL: $out/chains.txt is missing"; exit 1; }
+
+# Repair runs after stitching, so the traced lengths must still match the stitch log.
+stitch_log=$(dirname "$source")/logs/9_stitch.log
+if [[ $source != *.v && -f $stitch_log ]]; then
+    stitched=$(sed -n 's/^chain \([0-9]*\): \([0-9]*\) flops.*/\1 \2/p' "$stitch_log")
+    if [ "$stitched" != "$(cut -d' ' -f1,2 "$out/chains.txt")" ]; then
+        echo "SCAN FAIL: traced chains differ from $stitch_log"
+        exit 1
+    fi
+fi
 lengths=$(awk '{printf "+length%s=%s ", $1, $2}' "$out/chains.txt")
 
 # COMPILE
