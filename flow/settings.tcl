@@ -71,3 +71,31 @@ set clock_layers met3-met5
 set utilization_tolerance 0.005   ;# at the floorplan
 set placed_growth 0.04            ;# placement sizing and repair
 set aspect_tolerance 0.05
+
+# CLOCKS
+set spine_buffer sky130_fd_sc_hd__clkbuf_16
+set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_tile 300.0              ;# one tap buffer for the sinks of each tile
+set columns_per_driver 6
+set leaf_cluster_size 50
+set leaf_cluster_diameter 200.0
+set gated_spine_span 600.0        ;# a gated net wider or taller than this gets its own spine
+set insertion_limit 3.0
+
+# REPAIR
+set setup_margin 0.0
+set hold_margin 0.1
+
+# CONGESTION
+set layer_adjustment 0.2
+
+# ANTENNAS
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# ROUTER
+set route_threads 6
+set route_iterations 30
+
+# FILL
+set fill_masters {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
