@@ -1,7 +1,7 @@
 FLOW_RUN ?= build/flow
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile FLOW_RUN=$(FLOW_RUN)
 
-.PHONY: test cases bench function synth place check early
+.PHONY: test cases bench function synth place check early xsim scansim
 
 # LANDING CHECKS
 test:
@@ -30,3 +30,10 @@ check:
 
 early: place
 	signoff run signoff/bre.toml --early $(FLOW_RUN)/placed.odb --out build/signoff_early
+
+# OWN CHECKS
+xsim:
+	scripts/xsim.sh
+
+scansim: place
+	scripts/scansim.sh $(FLOW_RUN)/placed.odb

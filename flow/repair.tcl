@@ -20,6 +20,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
+# SUPPLIES
+# Placement and repair buffers come without supply connections.
+global_connect
+
 report_design_area
 save_stage 10_repair
 write_def $run_dir/placed.def

@@ -299,6 +299,29 @@ dict for {inst stitched} $scan_flops {
     if {!$stitched} { fail "scan flop [$inst getName] is on no chain" }
 }
 
+# SUPPLIES AND LEGALITY
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+            fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+    }
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            fail "macro [$inst getName] leaves the core"
+        }
+        if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+            fail "macro [$inst getName] is not fixed"
+        }
+    }
+}
+if {[catch {check_placement} message]} {
+    fail "check_placement: $message"
+}
+
 if {$failures} {
     puts "floorplan check: $failures failures in $database"
     exit 1
