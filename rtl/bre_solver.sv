@@ -327,7 +327,23 @@ module bre_solver (
     );
 
     assign redundant_lane[lane] = (sum_value[38:23] ^ sum_value[39:24]) | (centred_sum[38:23] ^ centred_sum[39:24]);
-    assign chosen = centred ? ~centred_sum : sum_value;
+
+    // The centred sums are kept from the scan, so the stores below see no adder
+    logic [2:0][39:0] centred_held;
+    logic [39:0]      centred_pick;
+
+    for (genvar replica = 0; replica < 3; replica++) begin : g_hold
+      always_ff @(posedge gclk) begin
+        if ((start || step <= SCAN_LAST) && pick[replica]) begin
+          centred_held[replica] <= centred_sum;
+        end
+      end
+    end
+
+    assign centred_pick = ({40{pick[0]}} & centred_held[0])
+                        | ({40{pick[1]}} & centred_held[1])
+                        | ({40{pick[2]}} & centred_held[2]);
+    assign chosen = centred ? ~centred_pick : sum_value;
     assign normalized[lane] = 24'($signed(chosen) >>> exponent);
   end
 
