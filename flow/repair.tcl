@@ -6,6 +6,11 @@ open_stage 9_stitch
 # left free here to get their buffer trees.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+# One tie cell per load, placed beside it: a shared tie drove the SRAMs' constant mask and data
+# pins over their whole width, at a 4 ns slew.
+set tie_library [get_name [get_property [lindex [get_lib_cells sky130_fd_sc_hd__conb_1] 0] library]]
+repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/HI
 estimate_parasitics -placement
 repair_design
 
