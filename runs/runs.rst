@@ -1,0 +1,16 @@
+Runs
+====
+
+Timing is at ss_100C_1v60 with 0.4 ns setup uncertainty and 5% derates (10% on the SRAMs). At
+placement the clocks are ideal and parasitics are estimated from placement. The SRAM figures rest on
+their typical-only timing views and are estimates.
+
+====  ============  =========  ==========  ==========  =========  ========  =========  ========  ==============
+run   RTL           stage      WNS (ns)    TNS (ns)    hold (ns)  overflow  DRC        cells     cell area (um2)
+====  ============  =========  ==========  ==========  =========  ========  =========  ========  ==============
+P1    2686b8e       placed     -5.03       -44.6       not run    1,043     not run    129,385   734,000
+P2    42b12fe       placed     -5.45       -464        not run    0         not run    75,176    613,386
+P3    f0755db       placed     -2.14       -435        not run    0         not run    75,251    614,000
+====  ============  =========  ==========  ==========  =========  ========  =========  ========  ==============
+
+Records: :doc:`p1_place_no_adder_map`, :doc:`p2_place_adder_map`, :doc:`p3_place`.
