@@ -336,8 +336,7 @@ Refinement of burst k runs from its last sample, 4,096 cycles after its window s
 end's rate, to at most about 8,800. Its bank is then free before burst k + 2, 10,000 cycles after
 burst k at the shortest spacing, and the search of burst k + 1 runs in the other bank meanwhile.
 
-The plan's lane count is LANES = 2, a parameter of the top. One lane is not implemented in this
-revision.
+The lane count is LANES = 2, a parameter of the top (see Size).
 
 Result unit
 -----------
@@ -456,6 +455,33 @@ so the macros' paths are timed with a 10% derate and every figure that rests on 
 
 The replica memories hold the pilot p, its first derivative dp/dn and its second derivative
 d^2p/dn^2, per sample and in the same scale, because the solver's Taylor expansion assumes it.
+
+Size
+----
+
+The first synthesis with the flow's settings (run P4, full-adder mapping, before scan replacement)
+gives these counts:
+
+=============================  =======  ==========
+unit                           cells    plan
+=============================  =======  ==========
+correlator                     35,732   18,000
+solver                         20,552   6,000
+coarse search                  13,230   6,000
+bank control and contexts      1,789
+result unit                    1,381    2,500 with capture
+register file                  1,382
+ring node and bridge           742      3,500 with registers
+capture, refinement, split     743
+total                          75,775   38,000
+=============================  =======  ==========
+
+The multipliers make the difference. The 24 correlation multipliers (16 x 8) take about 730 cells
+each, the eight derotation multipliers about 410, and each of the solver's two 24 x 24 multipliers
+about 4,500. With one lane the correlator would lose one derotator and half of the correlation
+multipliers, about 13,500 cells, for about 62,000 in all: still 1.6 times the plan's figure, at half
+the correlator's throughput and an iteration limit of four. We keep two lanes. The count lies within
+the sign-off bound of 1.5 x 76,000 logic cells, and the throughput targets assume two lanes.
 
 Floorplan
 ---------
