@@ -16,6 +16,8 @@ foreach inst [$block getInsts] {
         [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
 }
 
+set trunk [dict create]
+
 proc clear_of_macros {x y} {
     global macro_boxes
     for {set pass 0} {$pass < 4} {incr pass} {
@@ -59,12 +61,31 @@ proc pin_xy {iterm} {
     return [list $x $y]
 }
 
-# Each row of tiles gets drivers at the origin, one for every few columns on
-# each side, whose nets run up the spine and along the row to a tap buffer in
-# every tile. The taps get their leaves from the tree builder. Sinks listed in keep
+# Trunk node k sits k steps up the spine from the origin and is fed by node
+# k - 1, and node 0 by the origin's net, so that no clock net runs much more
+# than a millimetre and the port and the gates see only local loads.
+proc trunk_node {prefix net origin_x origin_y k direction} {
+    global trunk trunk_step micron
+    if {![dict exists $trunk $prefix,$k]} {
+        if {$k == 0} {
+            set feed $net
+        } else {
+            set feed [trunk_node $prefix $net $origin_x $origin_y [expr {$k - 1}] $direction]
+        }
+        set y [expr {$origin_y + $direction * round($k * $trunk_step * $micron)}]
+        dict set trunk $prefix,$k [add_spine_buffer ${prefix}_trunk$k $origin_x $y $feed]
+    }
+    return [dict get $trunk $prefix,$k]
+}
+
+# Each row of tiles gets a driver for every few columns on each side, whose net
+# runs along the row to a tap buffer in every tile. A row beyond the reach of
+# the origin has its drivers on the spine, fed by the nearest trunk node,
+# because one net up the spine and along the row had over 1 ns of wire delay
+# at global route. The taps get their leaves from the tree builder. Sinks listed in keep
 # stay on the net.
 proc build_spine {net prefix origin_x origin_y {keep {}}} {
-    global tile columns_per_driver
+    global tile micron columns_per_driver riser_reach trunk trunk_step
     set sinks {}
     foreach sink [clock_sinks $net] {
         if {$sink in $keep} continue
@@ -87,7 +108,15 @@ proc build_spine {net prefix origin_x origin_y {keep {}}} {
         set side [expr {$column < 0 ? "w" : "e"}]
         set group $row$side[expr {abs($column) / $columns_per_driver}]
         if {![dict exists $rows $group]} {
-            dict set rows $group [add_spine_buffer ${prefix}_row$group $origin_x $origin_y $net]
+            set row_y [expr {round(($row + 0.5) * $tile)}]
+            set rise [expr {abs($row_y - $origin_y) / double($micron)}]
+            if {$rise > $riser_reach} {
+                set feed [trunk_node $prefix $net $origin_x $origin_y [expr {max(1, int($rise / $trunk_step))}] \
+                    [expr {$row_y > $origin_y ? 1 : -1}]]
+                dict set rows $group [add_spine_buffer ${prefix}_row$group $origin_x $row_y $feed]
+            } else {
+                dict set rows $group [add_spine_buffer ${prefix}_row$group $origin_x $origin_y $net]
+            }
         }
         set row_net [dict get $rows $group]
 
@@ -126,7 +155,7 @@ proc build_spine {net prefix origin_x origin_y {keep {}}} {
         foreach sink $members { $sink connect $tap }
         lappend taps $tap
     }
-    puts "spine $prefix: [dict size $rows] row buffers, [llength $taps] taps, [llength $sinks] sinks"
+    puts "spine $prefix: [dict size [dict filter $trunk key $prefix,*]] trunk nodes, [dict size $rows] row buffers, [llength $taps] taps, [llength $sinks] sinks"
     return $taps
 }
 
@@ -183,26 +212,40 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 clock_tree_synthesis -clk_nets [join [lmap net [concat $tap_nets $leaf_nets] { $net getName }]] \
     -root_buf $spine_buffer -buf_list $leaf_buffers \
     -sink_clustering_enable -sink_clustering_size $leaf_cluster_size -sink_clustering_max_diameter $leaf_cluster_diameter \
-    -dont_use_dummy_load
+    -dont_use_dummy_load -repair_clock_nets
 
-# TAP BYPASS
-# The tree builder puts a root buffer under every tap, so a tap that drives
-# only that buffer is taken out, which saves a stage of about 0.4 ns.
+# BYPASS
+# The tree builder puts a root buffer under every net it is given, so a tap
+# that drives only that buffer is taken out, and so is every branch buffer
+# with few loads, from the root down, whose loads then hang on the net above.
+# Each saves a stage of 0.3 to 0.8 ns at the slow corner.
+proc bypass {inst} {
+    set above [[$inst findITerm A] getNet]
+    set below [[$inst findITerm X] getNet]
+    set loads [clock_sinks $below]
+    foreach load $loads { $load disconnect }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $below
+    foreach load $loads { $load connect $above }
+}
+
 set bypassed 0
 foreach net $tap_nets {
     set loads [clock_sinks $net]
-    if {[llength $loads] != 1} continue
-    set load [lindex $loads 0]
-    if {![string match *clkbuf* [[[$load getInst] getMaster] getName]]} continue
-    set tap [[$net getFirstOutput] getInst]
-    set row_net [[$tap findITerm A] getNet]
-    $load disconnect
-    odb::dbInst_destroy $tap
-    odb::dbNet_destroy $net
-    $load connect $row_net
-    incr bypassed
+    if {[llength $loads] == 1 && [string match clkbuf_0_* [[[lindex $loads 0] getInst] getName]]} {
+        bypass [[$net getFirstOutput] getInst]
+        incr bypassed
+    }
 }
-puts "taps bypassed: $bypassed of [llength $tap_nets]"
+foreach level {0 1 2 3 4 5} {
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_${level}_* [$inst getName]]} continue
+        if {[llength [clock_sinks [[$inst findITerm X] getNet]]] > $branch_bypass_fanout} continue
+        bypass $inst
+        incr bypassed
+    }
+}
+puts "buffers bypassed: $bypassed"
 
 # LEGALIZATION
 global_connect

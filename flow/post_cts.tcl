@@ -19,6 +19,10 @@ unset_case_analysis [get_ports test_mode]
 report_worst_slack -max
 report_worst_slack -min
 
+# ELECTRICAL REPAIR
+# The wide clock gates moved to the root, so their enable nets are long now.
+repair_design
+
 # SETUP AND HOLD REPAIR
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

@@ -77,8 +77,11 @@ set spine_buffer sky130_fd_sc_hd__clkbuf_16
 set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_tile 300.0              ;# one tap buffer for the sinks of each tile
 set columns_per_driver 6
+set riser_reach 600.0             ;# rows farther from the origin hang on the trunk
+set trunk_step 1000.0
 set leaf_cluster_size 50
 set leaf_cluster_diameter 200.0
+set branch_bypass_fanout 4
 set gated_spine_span 600.0        ;# a gated net wider or taller than this gets its own spine
 set insertion_limit 3.0
 
