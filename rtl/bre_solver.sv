@@ -289,6 +289,7 @@ module bre_solver (
   logic [3:0]  centre_shift;
   logic [15:0] redundant;
   logic [15:0] redundant_lane [2];
+  logic [15:0] redundant_held [2];
   logic [4:0]  exponent;
   logic [23:0] normalized [2];
   logic [2:0][39:0] sum_input [2];
@@ -326,7 +327,7 @@ module bre_solver (
       .sum (centred_sum)
     );
 
-    assign redundant_lane[lane] = (sum_value[38:23] ^ sum_value[39:24]) | (centred_sum[38:23] ^ centred_sum[39:24]);
+    assign redundant_lane[lane] = sum_value[38:23] ^ sum_value[39:24];
 
     // The centred sums are kept from the scan, so the stores below see no adder
     logic [2:0][39:0] centred_held;
@@ -339,6 +340,11 @@ module bre_solver (
         end
       end
     end
+
+    // The centred sums' sign bits are read from the held copies, after the adder's cycle
+    assign redundant_held[lane] = (centred_held[0][38:23] ^ centred_held[0][39:24])
+                                | (centred_held[1][38:23] ^ centred_held[1][39:24])
+                                | (centred_held[2][38:23] ^ centred_held[2][39:24]);
 
     assign centred_pick = ({40{pick[0]}} & centred_held[0])
                         | ({40{pick[1]}} & centred_held[1])
@@ -356,10 +362,14 @@ module bre_solver (
   end
 
   // e is one above the highest position that still differs from the bit above it
+  logic [15:0] redundant_all;
+
+  assign redundant_all = redundant | redundant_held[0] | redundant_held[1];
+
   always_comb begin
     exponent = 5'd0;
     for (int position = 0; position < 16; position++) begin
-      if (redundant[position]) begin
+      if (redundant_all[position]) begin
         exponent = 5'(position + 1);
       end
     end
