@@ -7,7 +7,8 @@ the chip needs around it. The ports, record and registers are in :doc:`interface
 Views
 -----
 
-``make views`` (after ``make gds``) writes the hand-off views under ``build/views/``:
+The hand-off views are written from the final database. The target that builds them
+(``make views``) is not in place in this revision, since the flow ends at global placement.
 
 ==============  ==============================================================
 view            content

@@ -96,6 +96,31 @@ The doppler run checks the converged estimates against the truth, at the signal-
 its case: the delay within 0.05 samples and the frequency within 1/1,024 of a bin (2^32 / 131,072)
 of the true values.
 
+The base revision's delay bias (:doc:`plan`, Accuracy) exceeds the delay tolerance for true delays
+more than about 0.55 samples above an integer, so the doppler case keeps its delays less than half
+a sample above an integer. The converge case holds such delays on purpose, and is compared against
+the model bit for bit only.
+
+Mutant survivors
+----------------
+
+With the sign-off command's first draw the bench catches 27 of 30 mutants and 16 of 20 in control
+logic; with ``--seed 2``, 28 of 30 and 18 of 20. These survive, and no test is planned for them:
+
+* An SRAM enable held on while idle, and the FFT read enable stuck at 1: they add reads that no
+  output uses.
+* Bit 6 of a coarse-search product register: it moves a result by one LSB in about one product in
+  2,000, and the later scaling removes it. 24 extra bursts did not show it.
+* Bit 15 of BURSTS: it needs 32,768 accepted bursts. The bench checks the clear from a non-zero
+  count instead.
+* The ring node's ``slot_mine`` term: only frames without the idle cycle between them, which the
+  interface forbids, reach it.
+* The solver's delay step, the last CORDIC angle and the divider quotient (103, 100 and 101 of the
+  first draw): each is read only where the mutated value cannot show.
+* The clock-gate clock of THR_FREQ inverted (second draw): the register takes a write half a cycle
+  early, which shows only for a write in the cycle of a window start. That case is specified in
+  :doc:`interface` but not yet tested.
+
 Other checks
 ------------
 
