@@ -91,6 +91,41 @@ $(eval $(call stage,9_stitch,repair,10_repair))
 $(FLOW_RUN)/placed.odb: $(FLOW_RUN)/10_repair.odb
 	cp $< $@
 
+# CLOCK TREE AND ROUTING
+.PHONY: route gds insertion
+SECTIONS_cts = CLOCKS MACROS ROUTING
+SECTIONS_post_cts = REPAIR
+SECTIONS_groute = ROUTING CONGESTION ANTENNAS
+SECTIONS_droute = ROUTING ROUTER
+SECTIONS_finish = FILL
+
+$(eval $(call stage,10_repair,cts,11_cts))
+$(eval $(call stage,11_cts,post_cts,12_post_cts))
+$(eval $(call stage,12_post_cts,groute,13_groute))
+$(eval $(call stage,13_groute,droute,14_droute))
+$(eval $(call stage,14_droute,finish,final))
+
+route: $(FLOW_RUN)/final.odb
+gds: $(FLOW_RUN)/final.gds
+
+# The stream's technology file finds its LEFs relative to the DEF's folder;
+# streamed from elsewhere, the GDS would lose its vias with only a warning.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+$(FLOW_RUN)/kit/klayout.lyt: $(KIT_VIEWS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt --output $@ \
+		--lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+		$(foreach cell,$(SRAM_CELLS),$(FLOW_RUN)/kit/$(cell).lef) --reference-dir $(FLOW_RUN)
+
+$(FLOW_RUN)/final.gds: $(FLOW_RUN)/final.odb $(FLOW_RUN)/kit/klayout.lyt
+	klayout -zz -rd design_name=bre -rd in_def=$(FLOW_RUN)/final.def \
+		-rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach cell,$(SRAM_CELLS),$(KIT_SRAM)/gds/$(cell).gds)" \
+		-rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(FLOW_RUN)/kit/klayout.lyt \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_RUN)/logs/gds.log 2>&1 || (tail -20 $(FLOW_RUN)/logs/gds.log; false)
+
+# Clock insertion delay of a stage's database (STAGE=11_cts, default final)
+insertion:
+	$(OPENROAD) scripts/insertion_delay.tcl
+
 # REPORTS
 # Reports and the check read the placed database as it stands.
 report:
