@@ -80,10 +80,10 @@ proc trunk_node {prefix net origin_x origin_y k direction} {
 
 # Each row of tiles gets a driver for every few columns on each side, whose net
 # runs along the row to a tap buffer in every tile. A row beyond the reach of
-# the origin has its drivers on the spine, fed by the nearest trunk node,
+# the origin has its drivers on the spine, fed by the trunk node below it,
 # because one net up the spine and along the row had over 1 ns of wire delay
-# at global route. The taps get their leaves from the tree builder. Sinks listed in keep
-# stay on the net.
+# at global route. The taps get their leaves from the tree builder. Sinks
+# listed in keep stay on the net.
 proc build_spine {net prefix origin_x origin_y {keep {}}} {
     global tile micron columns_per_driver riser_reach trunk trunk_step
     set sinks {}
