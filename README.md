@@ -26,7 +26,7 @@ parasitics. Runs are listed in runs/runs.rst.
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | function |
 | setup at 75 MHz, ss_100C_1v60 | slack at least 0 | -0.91 ns, TNS -20.9 ns at placement | P4 |
 | hold, ff_n40C_1v95 | slack at least 0 | not measured (no clock tree in the main flow) | |
-| clock insertion to every flop and macro pin | at most 3.0 ns | not met: 4.58 ns on a trial tree | trial tree |
+| clock insertion to every flop and macro pin | at most 3.0 ns | not met: 4.12 ns after the tree, 4.60 ns at global route | T1 |
 | port budgets (5.3, 6.7, 6.0, 16 ns) | as the limits give | constrained; the early checks pass | P4, early |
 | outline | about 1.4:1 at 44% | core 3,128.0 x 2,233.1 um (1.401:1), 44.02% at the floorplan, 44.81% placed | P4 |
 | pin edges | samples and stamp west, results east, ring north, clock and scan south | held by the floorplan check | P4 |
@@ -52,7 +52,7 @@ Open:
 
 - Setup at placement misses by 0.91 ns (P4) in the solver's exponent scan. The RTL fix is in
   commit 480627a and its placement (P5) is not recorded yet.
-- Clock tree to the 3.0 ns insertion limit: a trial spine reached 4.58 ns. Hold, routing, antennas,
+- Clock tree to the 3.0 ns insertion limit: the trial tree (T1) reached 4.12 ns, and 4.60 ns at global route. Hold, routing, antennas,
   GDS, DRC, LVS, power and IR drop have not been run on the main flow.
 - 67 slew violations at placement on the burst macros' constant data bits and one comparator net.
 - The cell count is twice the plan's estimate (doc/plan.rst, Size).
