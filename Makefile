@@ -1,7 +1,7 @@
 FLOW_RUN ?= build/flow
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile FLOW_RUN=$(FLOW_RUN)
 
-.PHONY: test cases bench function synth place check early xsim scansim
+.PHONY: test cases bench function synth place check route gds insertion early xsim scansim
 
 # LANDING CHECKS
 test:
@@ -27,6 +27,15 @@ place:
 
 check:
 	$(FLOW) check
+
+route:
+	$(FLOW) route
+
+gds:
+	$(FLOW) gds
+
+insertion:
+	$(FLOW) insertion
 
 early: place
 	signoff run signoff/bre.toml --early $(FLOW_RUN)/placed.odb --out build/signoff_early

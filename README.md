@@ -80,6 +80,8 @@ check, and the sign-off command's early checks on the placed database. It ends w
 | `make cases` | regenerates tests/cases/ from the reference model |
 | `make synth`, `make place` | the flow through synthesis or global placement, in build/flow/ |
 | `make check` | floorplan and scan targets on the placed database |
+| `make route`, `make gds` | clock tree, routing, fill and GDS (not yet closed: see Status) |
+| `make insertion` | clock insertion delay to every flop and macro clock pin, at each corner |
 | `make early` | the sign-off command's early checks on the placed database |
 | `make xsim` | four-state simulation (Icarus): no control output unknown after reset |
 | `make scansim` | shift through every scan chain of the stitched netlist |
