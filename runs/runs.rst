@@ -12,7 +12,8 @@ P1    2686b8e       placed     -5.03       -44.6       not run    1,043     not 
 P2    42b12fe       placed     -5.45       -464        not run    0         not run    75,176    613,386
 P3    f0755db       placed     -2.14       -435        not run    0         not run    75,251    614,000
 P4    6aa48d0       placed     -0.91       -20.9       not run    0         not run    75,775    626,018
+P5    480627a       placed     -0.36       -4.53       not run    not run   not run    75,775    625,897
 T1    f0755db       groute     -1.71       -384        -0.35      0         not run    75,251    614,000
 ====  ============  =========  ==========  ==========  =========  ========  =========  ========  ==============
 
-Records: :doc:`p1_place_no_adder_map`, :doc:`p2_place_adder_map`, :doc:`p3_place`, :doc:`p4_place`, :doc:`t1_clock_tree_trial` (T1: trial tree, insertion 4.60 ns at global route).
+Records: :doc:`p1_place_no_adder_map`, :doc:`p2_place_adder_map`, :doc:`p3_place`, :doc:`p4_place`, :doc:`p5_place`, :doc:`t1_clock_tree_trial` (T1: trial tree, insertion 4.60 ns at global route).

@@ -6,7 +6,7 @@ over four Doppler hypotheses, refines the estimate with a Newton loop over a two
 sends a four-beat result record per burst. Configuration and SRAM preload come over an 8-bit
 register ring. It is one flat sky130hd block with nine sky130 SRAM macros, clocked at 75 MHz.
 
-![placed layout](runs/p4_placed.png)
+![placed layout](runs/p5_placed.png)
 
 The design is **not signed off**. It is synthesized and placed at full size. The clock tree,
 routing, GDS and the full sign-off run are the open work (see Status and signoff/pending).
@@ -14,7 +14,7 @@ routing, GDS and the full sign-off run are the open work (see Status and signoff
 ## Targets
 
 Function figures are from commit 480627a (the sign-off command's function checks). Layout figures
-are from run P4 (RTL at 6aa48d0, flow at 8c90e70), at ss_100C_1v60 with ideal clocks and placement
+are from run P5 (RTL and flow at 480627a), at ss_100C_1v60 with ideal clocks and placement
 parasitics. Runs are listed in runs/runs.rst.
 
 | target | specification | measured | run |
@@ -24,11 +24,11 @@ parasitics. Runs are listed in runs/runs.rst.
 | iteration time | at most 600 cycles | 568 cycles | bench, workload |
 | line and branch coverage | at least 90% | 99.1% and 99.2% | function |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | function |
-| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | -0.91 ns, TNS -20.9 ns at placement | P4 |
+| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | -0.36 ns, TNS -4.53 ns at placement | P5 |
 | hold, ff_n40C_1v95 | slack at least 0 | not measured (no clock tree in the main flow) | |
 | clock insertion to every flop and macro pin | at most 3.0 ns | not met: 4.12 ns after the tree, 4.60 ns at global route | T1 |
-| port budgets (5.3, 6.7, 6.0, 16 ns) | as the limits give | constrained; the early checks pass | P4, early |
-| outline | about 1.4:1 at 44% | core 3,128.0 x 2,233.1 um (1.401:1), 44.02% at the floorplan, 44.81% placed | P4 |
+| port budgets (5.3, 6.7, 6.0, 16 ns) | as the limits give | constrained; the early checks pass | P4 |
+| outline | about 1.4:1 at 44% | core 3,128.0 x 2,233.1 um (1.401:1), 44.02% at the floorplan, 44.76% placed | P5 |
 | pin edges | samples and stamp west, results east, ring north, clock and scan south | held by the floorplan check | P4 |
 | routing layers | signals met1 to met5, grid met4 and met5 | set in the flow and held by the floorplan check; global route 0 overflow | P4 |
 | static IR drop | within 3% per rail | not measured | |
@@ -50,11 +50,12 @@ Closed:
 
 Open:
 
-- Setup at placement misses by 0.91 ns (P4) in the solver's exponent scan. The RTL fix is in
-  commit 480627a and its placement (P5) is not recorded yet.
+- Setup at placement misses by 0.36 ns (P5) in the coarse search's complex multiplier, left to
+  timing repair after the clock tree.
 - Clock tree to the 3.0 ns insertion limit: the trial tree (T1) reached 4.12 ns, and 4.60 ns at global route. Hold, routing, antennas,
   GDS, DRC, LVS, power and IR drop have not been run on the main flow.
-- 67 slew violations at placement on the burst macros' constant data bits and one comparator net.
+- Slew violations at placement (75 pins, up to 2.5 ns) on the burst macros' constant data bits and
+  port-1 address bit 6.
 - The cell count is twice the plan's estimate (doc/plan.rst, Size).
 - In the base revision the converged delay is biased by up to 0.39 samples when the true delay lies
   more than about 0.55 samples above an integer (doc/plan.rst, Accuracy). The delay-rounding
