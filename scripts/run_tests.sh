@@ -25,7 +25,7 @@ run_check() {
 
 run_check model python3 model/test_model.py
 run_check xsim scripts/xsim.sh
-run_check function signoff run signoff/bre.toml --only lock,design,bench,coverage,mutants -j 8 --out build/test/function
+run_check function signoff run signoff/bre.toml --only lock,design,bench,coverage,mutants -j 4 --out build/test/function
 run_check place make -f flow/Makefile place FLOW_RUN=build/flow
 run_check floorplan make -f flow/Makefile check FLOW_RUN=build/flow
 run_check scansim scripts/scansim.sh build/flow/placed.odb
