@@ -1,8 +1,9 @@
 FLOW_RUN ?= build/flow
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile FLOW_RUN=$(FLOW_RUN)
+FLOW_OPENROAD = FLOW_RUN=$(FLOW_RUN) openroad -threads 4 -no_init -exit
 
 .PHONY: test signoff cases bench function synth place check route gds insertion early xsim scansim views
-.PHONY: eco-rtl eco-rounding eco-overflow eco-lint eco-synth
+.PHONY: eco-rtl eco-rounding eco-overflow eco-lint eco-synth eco eco-tb eco-scansim eco-slack
 
 # LANDING CHECKS
 test:
@@ -92,3 +93,26 @@ eco-lint: eco-rtl
 eco-synth: eco-rtl
 	$(MAKE) --no-print-directory -f flow/Makefile synth FLOW_RUN=build/eco/flow VERILOG_FILES="$$(ls build/eco/rtl/*.sv | tr '\n' ' ')"
 
+
+# ECO STAGES
+# The rounding and overflow stages run on the base revision's routed database
+# in the same FLOW_RUN and write FLOW_RUN/eco/ (see flow/Makefile).
+eco: eco-rounding eco-rtl
+	$(FLOW) eco
+
+# The ECO revision's testbench is the base bench with eco/tb.patch applied.
+eco-tb:
+	@test -f eco/tb.patch || (echo "eco/tb.patch is missing: the ECO revision has no testbench yet"; false)
+	rm -rf build/eco/tb
+	mkdir -p build/eco
+	cp -r tb build/eco/tb
+	patch -d build/eco -p1 --fuzz=0 --no-backup-if-mismatch < eco/tb.patch
+
+eco-scansim:
+	SCANSIM_RECORD=$(FLOW_RUN)/eco/logs/chains.log scripts/scansim.sh $(FLOW_RUN)/eco/final.odb
+
+# Setup slack of the delay split at ss_100C_1v60, before and after rounding
+eco-slack:
+	STAGE=final $(FLOW_OPENROAD) scripts/split_slack.tcl > $(FLOW_RUN)/eco/logs/split_slack_before.log 2>&1
+	STAGE=eco/1_rounding $(FLOW_OPENROAD) scripts/split_slack.tcl > $(FLOW_RUN)/eco/logs/split_slack_after.log 2>&1
+	grep -h "^split" $(FLOW_RUN)/eco/logs/split_slack_before.log $(FLOW_RUN)/eco/logs/split_slack_after.log

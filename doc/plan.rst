@@ -685,7 +685,49 @@ estimate the overflow ECO needs six detectors of three gates, an OR of six, five
 input and read gates, about 50 instances, and the rounding ECO about 35. Both lie well within the
 300 allowed.
 
-What has been run on the ECO revision so far: the patches apply alone and together without fuzz,
-Verilator lint passes (with ``-Wall`` it gives the same warnings as the base RTL), read_slang
-elaborates it, and the flow synthesizes it. Its own testbench, the equivalence of its netlist and
-its timing on the routed database have not been run yet.
+ECO stages
+~~~~~~~~~~
+
+Each change is a stage on the routed database (``flow/eco_rounding.tcl`` and
+``flow/eco_overflow.tcl``, which share ``flow/eco_stage.tcl``). ``make eco`` runs both in the
+FLOW_RUN of the base revision: the rounding stage turns ``final.odb`` into ``eco/1_rounding.odb``,
+the overflow stage turns that into ``eco/2_overflow.odb``, and ``eco/final.odb``, ``final.def``,
+``final.v`` and ``final.gds`` are taken from the last. Each stage synthesizes its RTL (rounding
+alone, then both patches) with the flow's settings into ``eco/rounding/`` or ``eco/overflow/``.
+
+A stage finds the logic that must change with ``flow/eco_patch.py``, which reads the database's
+netlist and the new synthesis, flattened. No tool computes such a patch, and the two syntheses name
+gates and nets differently, so the patch is found by simulating both netlists on the same 8,192
+random vectors (half unbiased, a quarter biased to 0 and a quarter to 1, so that wide decodes are
+exercised):
+
+* Shared inputs are the ports, the macro outputs and the register outputs. Registers pair up by
+  name without the cell suffix that synthesis appends. Registers that the two syntheses merged
+  differently pair up by the name of their output net, or else by an equal next state.
+* A net that carries the same RTL name in both netlists (a module port, such as ``u[8]`` or
+  ``time_next[39]`` of an accumulator) is compared by its function. A named net that differs, with
+  no other differing named net in its fan-in, becomes a cut: both netlists read one shared value
+  there, and the database net gets a new driver. This keeps a change at a module boundary from
+  spreading into the logic behind it, which the solver's and correlator's copies of ``u[8]`` and
+  ``k[8]`` would otherwise do.
+* Endpoints are the registers, macro pins and cuts whose function differs, the registers that the
+  new netlist has and the database lacks, and every register that reads one of those new
+  registers, however rarely. The last rule is needed because STATUS is read only through a wide
+  address decode that random vectors hardly open.
+* Each endpoint's fan-in cone is copied from the new netlist, cell by cell, back to the nets whose
+  value matches a database net (the cone boundary). A net that reads a new register never matches,
+  and neither does a value with fewer than 32 ones or zeros. Where several database nets match,
+  one not driven by a buffer or delay cell is taken.
+
+The stage then rewires the changed registers' data pins, drives the cut nets from their copies,
+and removes the gates that no longer reach a load (with their antenna diodes). The new cells start
+at the mean of the cells they connect to and are legalized with every other cell locked. A new
+flop joins the clock leaf or gate clone of the registers that share its clock in the new netlist,
+the nearest one with fewer than 12 sinks, and is drawn to within 30 um of it. It enters the
+nearest clk chain between two flops joined directly by Q and SCD. The stage log holds the new chain
+lengths, which ``make eco-scansim`` compares with the traced chains. Every net that lost or gained
+a pin loses its wires and is routed again incrementally, with up to three rounds of diode repair,
+then the stage fills the rows again.
+
+Random simulation proves nothing, so the patched database is judged by the sign-off equivalence
+check against the synthesis of the same RTL (``signoff/bre-eco.toml``, one stage at a time).

@@ -179,3 +179,59 @@ check:
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
 FORCE:
+
+# ECO REVISION
+# Each change is a stage on the routed database: the patched RTL is
+# synthesized with the flow's settings (FLOW_RUN/eco/NAME), flattened for the
+# patch script, and its changed cones are copied into the database. The RTL
+# copies under build/ come from the top-level eco-rounding and eco-rtl targets.
+.PHONY: eco
+ECO = $(FLOW_RUN)/eco
+ECO_RTL_rounding = build/eco_rounding/rtl
+ECO_RTL_overflow = build/eco/rtl
+SECTIONS_1_rounding = SCAN CLOCKS ROUTING ROUTER ANTENNAS FILL
+SECTIONS_2_overflow = SCAN CLOCKS ROUTING ROUTER ANTENNAS FILL
+
+eco: $(ECO)/final.gds $(ECO)/final.v
+
+$(ECO)/%/1_synth.v: FORCE
+	@test -d $(ECO_RTL_$*) || (echo "$(ECO_RTL_$*) is missing: run make eco-rounding eco-rtl"; false)
+	$(MAKE) --no-print-directory -f flow/Makefile synth FLOW_RUN=$(ECO)/$* VERILOG_FILES="$(sort $(wildcard $(ECO_RTL_$*)/*.sv))"
+
+# The patch script reads one flat netlist; hierarchy is kept in the names.
+$(ECO)/%/flat.json: $(ECO)/%/1_synth.v
+	yosys -q -p "read_liberty -lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib; \
+		$(foreach lib,$(wildcard $(ECO)/$*/kit/*.lib),read_liberty -lib $(lib);) \
+		read_verilog $<; hierarchy -top bre; setattr -mod -unset keep_hierarchy *; flatten; write_json $@"
+
+define eco_stage
+$(ECO)/hash/$(2): flow/eco_$(1).tcl flow/eco_stage.tcl flow/eco_patch.py $(FLOW_RUN)/$(3).odb $(ECO)/$(1)/flat.json $(COMMON) FORCE
+	$$(inputs_hash)
+
+$(ECO)/$(2).odb: $(ECO)/hash/$(2)
+	@mkdir -p $(ECO)/logs
+	$(OPENROAD) flow/eco_$(1).tcl > $(ECO)/logs/$(2).log 2>&1 || (tail -20 $(ECO)/logs/$(2).log; false)
+endef
+
+$(eval $(call eco_stage,rounding,1_rounding,final))
+$(eval $(call eco_stage,overflow,2_overflow,eco/1_rounding))
+
+$(ECO)/final.odb: $(ECO)/2_overflow.odb
+	cp $< $@
+	cp $(ECO)/2_overflow.def $(ECO)/final.def
+	cp $(ECO)/2_overflow.v $(ECO)/final.v
+	grep '^chain ' $(ECO)/logs/2_overflow.log > $(ECO)/logs/chains.log
+
+$(ECO)/final.v: $(ECO)/final.odb
+
+$(ECO)/kit/klayout.lyt: $(KIT_VIEWS)
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt --output $@ \
+		--lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+		$(foreach cell,$(SRAM_CELLS),$(FLOW_RUN)/kit/$(cell).lef) --reference-dir $(ECO)
+
+$(ECO)/final.gds: $(ECO)/final.odb $(ECO)/kit/klayout.lyt
+	klayout -zz -rd design_name=bre -rd in_def=$(ECO)/final.def \
+		-rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach cell,$(SRAM_CELLS),$(KIT_SRAM)/gds/$(cell).gds)" \
+		-rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(ECO)/kit/klayout.lyt \
+		-r $(FLOW_HOME)/util/def2stream.py > $(ECO)/logs/gds.log 2>&1 || (tail -20 $(ECO)/logs/gds.log; false)

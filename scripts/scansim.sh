@@ -33,7 +33,12 @@ fi
 [ -s "$out/chains.txt" ] || { echo "SCAN FAIL: $out/chains.txt is missing"; exit 1; }
 
 # Repair runs after stitching, so the traced lengths must still match the stitch log.
-stitch_log=$(dirname "$source")/logs/9_stitch.log
+# An ECO database brings its own record of the chains (SCANSIM_RECORD).
+stitch_log=${SCANSIM_RECORD:-$(dirname "$source")/logs/9_stitch.log}
+if [[ -n ${SCANSIM_RECORD:-} && ! -f $stitch_log ]]; then
+    echo "SCAN FAIL: chain record $stitch_log is missing"
+    exit 1
+fi
 if [[ $source != *.v && -f $stitch_log ]]; then
     stitched=$(sed -n 's/^chain \([0-9]*\): \([0-9]*\) flops.*/\1 \2/p' "$stitch_log")
     if [ "$stitched" != "$(cut -d' ' -f1,2 "$out/chains.txt")" ]; then
