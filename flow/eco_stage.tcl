@@ -152,24 +152,30 @@ foreach net $orphaned {
         }
     }
 }
+# Removed cells are only cut loose here and destroyed after routing: the
+# antenna repair crashed (signal 11 in setDiodeLoc) on a database whose cells
+# and diodes had been destroyed inside the incremental route.
 set removed {}
 while {[llength $candidates]} {
     set candidates [lassign $candidates inst]
-    if {[lsearch -exact $removed [$inst getName]] >= 0 || ![removable $inst]} continue
+    if {[lsearch -exact $removed $inst] >= 0 || ![removable $inst]} continue
     set inputs {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
         if {[$iterm isOutputSignal]} {
             foreach load [$net getITerms] {
-                if {[is_diode $load]} { odb::dbInst_destroy [$load getInst] }
+                if {[is_diode $load]} {
+                    lappend removed [$load getInst]
+                    $load disconnect
+                }
             }
         } else {
             lappend inputs $net
         }
+        $iterm disconnect
     }
-    lappend removed [$inst getName]
-    odb::dbInst_destroy $inst
+    lappend removed $inst
     foreach net $inputs {
         if {[loaded $net]} continue
         foreach iterm [$net getITerms] {
@@ -177,13 +183,8 @@ while {[llength $candidates]} {
         }
     }
 }
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-    }
-}
 puts "eco: [llength $added] cells added, [llength $removed] removed by the sweep"
-foreach name $removed { puts "eco: removed $name" }
+foreach inst $removed { puts "eco: removed [$inst getName]" }
 
 # PLACEMENT
 # Each new cell starts at the mean of the placed cells it connects to, and
@@ -268,12 +269,27 @@ foreach entry $flops {
     puts "eco: [$flop getName] clocked by [$net getName] ([expr {$count + 1}] sinks[expr {$full ? ", over the fanout" : ""}])"
 }
 
+# LEGALIZATION
+# Cells that were there are locked, so only the new ones move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+global_connect
+
 # SCAN CHAINS
 # Chains are traced from their scan inputs as the flow stitched them. A new
-# flop goes in after the nearest chain flop whose output feeds the next flop's
-# scan input directly, on a chain of its clock, and the chain record grows.
+# flop, once legalized, goes in after the nearest chain flop whose output
+# feeds the next flop's scan input directly, on a chain of its clock, and the
+# chain record grows.
 proc is_buffer {inst} {
-    return [regexp {__(buf|clkbuf|dlygate|dlymetal)_} [[$inst getMaster] getName]]
+    return [regexp {__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$} [[$inst getMaster] getName]]
 }
 proc next_flops {net} {
     set found {}
@@ -351,20 +367,6 @@ dict for {chain entry} $record {
     puts "chain $chain: $length flops, $clock"
 }
 
-# LEGALIZATION
-# Cells that were there are locked, so only the new ones move.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-global_connect
-
 # TOUCHED NETS
 # A net is touched when a cell on it is new, moved or rewired, or was removed.
 set touched [dict create]
@@ -397,13 +399,28 @@ set_thread_count $threads
 detailed_route -droute_end_iter $route_iterations -output_drc $eco_dir/${eco_stage}_drc.rpt -verbose 1
 
 # ANTENNAS
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+# Diode rounds stop once a round leaves as many nets over the ratio as the one
+# before: the base revision's own leftovers are not the stage's to repair, and
+# each round costs a detailed route.
+set violations [check_antennas]
+for {set round 0} {$round < 3 && $violations > 0} {incr round} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     repair_antennas $diode_master -ratio_margin $antenna_margin
     global_connect
     detailed_route -droute_end_iter $route_iterations -output_drc $eco_dir/${eco_stage}_drc.rpt -verbose 1
+    set previous $violations
+    set violations [check_antennas]
+    if {$violations >= $previous} break
 }
 check_antennas -report_file $eco_dir/${eco_stage}_antenna.rpt
+
+# REMOVED CELLS
+foreach inst $removed { odb::dbInst_destroy $inst }
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
 
 # FILLER
 # The padding is dropped first: a few tie cells of the base placement abut

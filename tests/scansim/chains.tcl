@@ -2,7 +2,7 @@ read_db $::env(SCANSIM_DB)
 set block [ord::get_db_block]
 
 proc is_buffer {inst} {
-    return [regexp {__(buf|clkbuf|dlygate|dlymetal|probe_p|probec_p)_} [[$inst getMaster] getName]]
+    return [regexp {__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|probe_p|probec_p)_\d+$} [[$inst getMaster] getName]]
 }
 
 # Loads of a net seen through placement buffers: scan data pins and scan outputs.
