@@ -730,4 +730,13 @@ a pin loses its wires and is routed again incrementally, with up to three rounds
 then the stage fills the rows again.
 
 Random simulation proves nothing, so the patched database is judged by the sign-off equivalence
-check against the synthesis of the same RTL (``signoff/bre-eco.toml``, one stage at a time).
+check against the synthesis of the same RTL. ``signoff/bre-eco.toml`` judges one stage at a time
+against the database it started from (``-D eco=rounding``, or the default for the overflow
+stage), with each stage's files and frozen table in ``signoff/bre-eco-rounding.toml`` and
+``signoff/bre-eco-overflow.toml``. The frozen tables list the new flops and the swept cells by
+name, as the stage logs print them, so they must be checked against the logs whenever the base
+database is rebuilt. Its goals bound each stage to 300 instances added, removed or moved (the
+frozen check's figures, in which antenna diodes and fill are not counted) and ask the ECO bench's
+sustained run for ``FIGURE rounding_changed`` and ``FIGURE overflow_flagged`` of at least 1. The
+ECO bench is the base bench with ``eco/tb.patch`` applied (``make eco-tb``, into
+``build/eco/tb/``), which ``eco/design.json`` names.

@@ -14,7 +14,6 @@ RARE = 32  # a signature with fewer ones or zeros than this is never matched
 
 
 ALIAS = {}    # merged registers
-HOLD = {}     # input ports held at a constant
 IGNORE = []   # names never compared
 
 
@@ -207,7 +206,7 @@ def sources(netlist, library):
     values = {"const0": 0, "const1": MASK, "constx": 0, "constz": 0}
     for name, (direction, net) in netlist.ports.items():
         if direction == "input":
-            values[net] = HOLD.get(name, variable("port:" + name))
+            values[net] = variable("port:" + name)
     for cell in netlist.cells:
         name, master, pins, directions = cell[:4]
         info = library.cells.get(master)
@@ -663,13 +662,9 @@ def main():
     parser.add_argument("--synthesis", required=True)
     parser.add_argument("--stage", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--hold", action="append", default=[], help="PORT=0 or PORT=1")
     parser.add_argument("--ignore", action="append", default=[], help="name pattern, * as wildcard")
     args = parser.parse_args()
 
-    for hold in args.hold:
-        port, value = hold.split("=")
-        HOLD[port] = MASK if value == "1" else 0
     IGNORE.extend(re.escape(pattern).replace("\\*", ".*") for pattern in args.ignore)
     library = Library(args.liberty)
     database = read_database(args.database)

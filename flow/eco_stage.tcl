@@ -31,13 +31,14 @@ foreach inst [$block getInsts] {
 close $out
 
 # FUNCTIONAL PATCH
-# Scan is held off as the sign-off equivalence holds it, and the scan outputs,
-# which the RTL ties low, are not compared.
+# The scan outputs, which the RTL ties low, are not compared. scan_en and
+# test_mode stay free: held at 0, the reset synchronizer's output matched the
+# test-mode reset bypass, and a new flop took its reset from the synchronizer,
+# which scan shift then toggled.
 set patch_file $eco_dir/${eco_stage}.patch
 puts [exec python3 flow/eco_patch.py --stage $eco_stage \
     --liberty $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib \
-    --database $dump --synthesis $eco_netlist --out $patch_file \
-    --hold scan_en=0 --hold test_mode=0 --ignore scan_out*]
+    --database $dump --synthesis $eco_netlist --out $patch_file --ignore scan_out*]
 
 # STATE BEFORE THE PATCH
 proc signature {inst} {

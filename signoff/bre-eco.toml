@@ -1,24 +1,12 @@
-include = "signoff/bre.limits.toml"
+include = ["signoff/bre.limits.toml", "signoff/bre-eco-$eco.toml"]
 design = "eco/design.json"
 
 # The ECO revision is judged one stage at a time, each against the database
-# it started from: -D stage=eco/1_rounding -D start=final -D netlist=rounding
-# for the rounding stage, and the defaults below for the overflow stage.
+# it started from, with its files and frozen table in its own part:
+# -D eco=rounding for the rounding stage, the default for the overflow stage.
 [vars]
 run = "build/flow"
-stage = "eco/final"
-start = "eco/1_rounding"
-netlist = "overflow"
-
-[files]
-synth = "$run/eco/$netlist/1_synth.v"    # the patched RTL, synthesized with the flow's settings
-odb = "$run/$stage.odb"
-gds = "$run/eco/final.gds"
-
-# FROZEN
-[frozen]
-start = "$run/$start.odb"
-keep = ["ports", "pins", "outline", "placement", "clock_tree"]
+eco = "overflow"
 
 # GOALS
 # Each stage adds, removes or moves at most 300 instances, and the sustained

@@ -1,0 +1,21 @@
+[files]
+synth = "$run/eco/overflow/1_synth.v"    # base RTL with both patches, synthesized with the flow's settings
+odb = "$run/eco/final.odb"
+gds = "$run/eco/final.gds"
+
+# The swept cells are those of the base's run R2, as the stage log prints
+# them ("eco: removed"); a rebuilt base may sweep others.
+[frozen]
+start = "$run/eco/1_rounding.odb"
+keep = ["ports", "pins", "outline", "placement", "clock_tree"]
+except = [
+    # overflow: new flops (pass flag, burst flag, STATUS.OVERFLOW, record bit 60 of each slot)
+    "u_correlator.wrapped$_SDFFE_PP0P_", "u_refine.overflow$_SDFFE_PP0P_",
+    "u_regs.overflow$_DFFE_PN0P_", "u_result.slot0[214]$_DFF_P_", "u_result.slot1[214]$_DFF_P_",
+    # overflow: the old STATUS read bit and record bit 60 logic, with its placement buffers
+    "u_regs._1634_", "u_regs._1635_", "u_regs._1636_", "u_regs._1642_",
+    "u_regs.place12287", "u_regs.place12598",
+    "u_result._1422_", "u_result._1423_", "u_result._1424_", "u_result._1425_", "u_result._1426_",
+    "u_result._1427_", "u_result._1428_", "u_result._1429_", "u_result._1433_",
+]
+reason = "the ECO revision's functional changes: new flops join existing clock leaves, and logic whose function changed is swept"
