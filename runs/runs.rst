@@ -16,10 +16,13 @@ P5    480627a       placed     -0.36       -4.53       not run    not run   not 
 T1    f0755db       groute     -1.71       -384        -0.35      0         not run    75,251    614,000
 R1    c029c96       GDS        -0.280      -3.16       met        0         0          87,373    729,234
 R2    c029c96       ECO, GDS   -0.191      -0.79       met        not run   not run    not run   not run
+E1    d15317b       ECO, GDS   -0.187      not run     not run    not run   not run    not run   not run
 ====  ============  =========  ==========  ==========  =========  ========  =========  ========  ==============
 
 Records: :doc:`p1_place_no_adder_map`, :doc:`p2_place_adder_map`, :doc:`p3_place`, :doc:`p4_place`, :doc:`p5_place`, :doc:`t1_clock_tree_trial` (T1: trial tree, insertion 4.60 ns at global route),
-:doc:`r1_first_full_pass` (R1: the whole block to GDS and the sign-off command in full).
+:doc:`r1_first_full_pass` (R1: the whole block to GDS and the sign-off command in full),
+:doc:`r2_eco_stages` (E1: the ECO revision's two stages on R2's database, equivalent to the patched
+RTL; WNS at ss_100C_1v60 after the rounding stage).
 
 R1's figures are the sign-off command's, from extracted parasitics; its cell count and area are at
 global route and include the clock tree and the repair buffers, not the taps. R2 is R1 after the

@@ -98,8 +98,10 @@ Open (each with its figure in signoff/pending):
 - Mutant survivors with their reasons are in doc/verification.rst. A setting written in the cycle
   of a window start is not covered by a test.
 - The ECO revision (delay rounding and overflow flag) exists as RTL patches in eco/, with its
-  specification, model and cases (tests/cases/eco/). Its testbench, its ECO on the routed
-  database and its sign-off are not done yet.
+  specification, model and cases (tests/cases/eco/). `make eco` applies it to the routed database
+  in two stages (flow/eco_rounding.tcl, flow/eco_overflow.tcl). On R2's database (run E1) they
+  added or removed 63 and 103 instances, both stages are equivalent to the patched RTL, and
+  routing passes. Its testbench and the rest of its sign-off (signoff/bre-eco.toml) are not done.
 
 ## Using the repository
 
