@@ -101,8 +101,12 @@ Open (each with its figure in signoff/pending):
 - Mutant survivors that stand, with their arguments, are in doc/verification.rst.
 - The ECO revision (delay rounding and overflow flag) exists as RTL patches in eco/, with its
   specification, model and cases (tests/cases/eco/), and its testbench patch (eco/tb.patch, run
-  outside the sign-off command: 11 of 12 runs pass, the ring run fails as on the base). Its ECO
-  stages on the routed database and its sign-off are not done yet.
+  outside the sign-off command: 11 of 12 runs pass, the ring run fails as on the base). `make eco`
+  applies it to the routed database in two stages (flow/eco_rounding.tcl, flow/eco_overflow.tcl).
+  On R2's database (run E1) they added or removed 63 and 103 instances, both stages are equivalent
+  to the patched RTL, and routing passes. The scan shift simulation misses on chains 3 and 4 of R2's
+  own database (first known bit two shifts early); the rest of the ECO sign-off
+  (signoff/bre-eco.toml) is not done yet.
 
 ## Using the repository
 
