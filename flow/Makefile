@@ -67,7 +67,7 @@ $(FLOW_RUN)/1_synth.odb: $(FLOW_RUN)/hash/synth
 
 # OPENROAD STAGES
 # Every stage reads the previous stage's database and writes its own.
-COMMON = flow/settings.tcl flow/open.tcl constraints/func.sdc constraints/bre.sdc $(KIT_VIEWS)
+COMMON = flow/settings.tcl flow/open.tcl flow/route_procs.tcl constraints/func.sdc constraints/bre.sdc $(KIT_VIEWS)
 
 define stage
 $(FLOW_RUN)/hash/$(2): flow/$(2).tcl $(FLOW_RUN)/$(1).odb $(COMMON) $(4) FORCE
@@ -96,7 +96,7 @@ $(FLOW_RUN)/placed.odb: $(FLOW_RUN)/10_repair.odb
 SECTIONS_cts = CLOCKS MACROS ROUTING
 SECTIONS_post_cts = REPAIR
 SECTIONS_groute = ROUTING CLOCKS CONGESTION ANTENNAS
-SECTIONS_droute = ROUTING CLOCKS ROUTER
+SECTIONS_droute = ROUTING CLOCKS ROUTER ANTENNAS
 SECTIONS_eco = REPAIR ROUTING ROUTER ANTENNAS
 SECTIONS_finish = FILL
 

@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/route_procs.tcl
 open_stage 14_droute
 
 set block [ord::get_db_block]
@@ -31,6 +32,10 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [signature $inst]
 }
+# Buffers of the smallest drive are kept out: on routed nets, where the wire is
+# already fixed, a clkbuf_1 chosen for the slew of a bare net was left driving
+# diodes with 3.4 ns of slew in run R3.
+set_dont_use [get_lib_cells $eco_dont_use]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -82,13 +87,10 @@ set_thread_count $route_threads
 detailed_route -droute_end_iter $route_iterations -output_drc $run_dir/eco_drc.rpt -verbose 1
 
 # ANTENNAS
-# The routed wires break the rule on nets that global route judged clean, so
-# diodes go in on the routed nets and the router runs again.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    repair_antennas $diode_master -ratio_margin $antenna_margin
-    global_connect
-    detailed_route -droute_end_iter $route_iterations -output_drc $run_dir/eco_drc.rpt -verbose 1
-}
+# The detailed-route stage put the diodes in. Rerouted nets can break the rule
+# again, so the rounds are repeated here, and the database is saved only
+# without router violations.
+antenna_rounds 2 $run_dir/eco_drc.rpt
 check_antennas -report_file $run_dir/eco_antenna.rpt
+route_clean $run_dir/eco_drc.rpt 2
 save_stage 15_eco

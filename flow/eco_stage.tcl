@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/route_procs.tcl
 set eco_dir $run_dir/eco
 open_stage $eco_input
 
@@ -403,17 +404,9 @@ detailed_route -droute_end_iter $route_iterations -output_drc $eco_dir/${eco_sta
 # Diode rounds stop once a round leaves as many nets over the ratio as the one
 # before: the base revision's own leftovers are not the stage's to repair, and
 # each round costs a detailed route.
-set violations [check_antennas]
-for {set round 0} {$round < 3 && $violations > 0} {incr round} {
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    repair_antennas $diode_master -ratio_margin $antenna_margin
-    global_connect
-    detailed_route -droute_end_iter $route_iterations -output_drc $eco_dir/${eco_stage}_drc.rpt -verbose 1
-    set previous $violations
-    set violations [check_antennas]
-    if {$violations >= $previous} break
-}
+antenna_rounds 3 $eco_dir/${eco_stage}_drc.rpt
 check_antennas -report_file $eco_dir/${eco_stage}_antenna.rpt
+route_clean $eco_dir/${eco_stage}_drc.rpt 2
 
 # REMOVED CELLS
 foreach inst $removed { odb::dbInst_destroy $inst }

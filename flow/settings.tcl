@@ -97,6 +97,7 @@ set setup_margin 0.0
 set hold_margin 0.1
 set macro_input_buffer sky130_fd_sc_hd__buf_2
 set macro_input_reach 50.0        ;# um, a farther driver gets a buffer at the SRAM pin
+set eco_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}   ;# kept out of the routed-database repair
 
 # CONGESTION
 set layer_adjustment 0.2

@@ -1,4 +1,5 @@
-// Signed 24 x 24 multiplier, Booth rows to carry-save in the first stage and the final add in the second.
+// Signed 24 x 24 multiplier: Booth rows to three carry-save rows in the first stage, the last
+// carry-save level and the final add in the second.
 module bre_mul24 (
   input  logic               clk,
   input  logic signed [23:0] a,
@@ -73,8 +74,8 @@ module bre_mul24 (
   logic [5:0][WIDTH-1:0]      level2;
   logic [3:0][WIDTH-1:0]      level3;
   logic [2:0][WIDTH-1:0]      level4;
+  logic [2:0][WIDTH-1:0]      level4_q;
   logic [1:0][WIDTH-1:0]      pair;
-  logic [1:0][WIDTH-1:0]      pair_q;
   logic [WIDTH-1:0]           sum;
 
   // STAGE 1: PARTIAL PRODUCTS TO CARRY-SAVE
@@ -98,18 +99,21 @@ module bre_mul24 (
   assign level4[1:0] = full_add(level3[0], level3[1], level3[2]);
   assign level4[2] = level3[3];
 
-  assign pair = full_add(level4[0], level4[1], level4[2]);
-
+  // The register sits ahead of the last full-adder level: with it after that level the first
+  // stage had 19 to 21 cells and missed setup at ss_100C_1v60 by up to 0.191 ns (run R2), while
+  // the second stage, one prefix adder, had several ns to spare.
   always_ff @(posedge clk) begin
-    pair_q <= pair;
+    level4_q <= level4;
   end
 
-  // STAGE 2: CARRY-PROPAGATE
+  // STAGE 2: LAST CARRY-SAVE LEVEL AND CARRY-PROPAGATE
+  assign pair = full_add(level4_q[0], level4_q[1], level4_q[2]);
+
   bre_prefix_add #(
     .WIDTH (WIDTH)
   ) u_add (
-    .a   (pair_q[0]),
-    .b   (pair_q[1]),
+    .a   (pair[0]),
+    .b   (pair[1]),
     .sum (sum)
   );
 

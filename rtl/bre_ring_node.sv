@@ -139,17 +139,24 @@ module bre_ring_node #(
   logic [DEPTH-2:0]      stage_valid;   // the output register is the last of the DEPTH stages
   logic [DEPTH-2:0][7:0] stage_data;
   logic [DEPTH-2:0][1:0] stage_kind;
+  logic [DEPTH-2:0]      stage_owner;   // a first data byte whose frame holds the data slot
 
   assign can_issue = (req == ack_sync) & ~core_in_reset;
   assign answer_event = waiting & (req == ack_sync);
   assign lost_now = request_lost | core_in_reset;
 
-  assign first_in = stage_valid[DEPTH-3] & (stage_kind[DEPTH-3] == KIND_FIRST_CORE);
+  // Only the slot holder's first data byte frees the slot. A read cut after its first data byte
+  // that never took the slot still carries a first data byte, and must not free the slot that a
+  // later read holds.
+  assign first_in = stage_valid[DEPTH-3] & (stage_kind[DEPTH-3] == KIND_FIRST_CORE) & stage_owner[DEPTH-3];
   assign slot_free = ~slot_full | first_in;
   assign read_wanted = read_point | want_read;
   assign write_wanted = write_point | want_write;
-  // A read cut before its first data byte never frees a slot, so it must not take one
-  assign take_slot = read_wanted & ~slot_mine & slot_free & (ring_in_valid | position > 3'd3);
+  // A read cut before its first data byte never frees a slot, so it must not take one. A read
+  // that takes the slot after its first data byte marks that byte in the pipeline, which is
+  // known only up to the seventh byte, so a longer frame takes no slot after it.
+  assign take_slot = read_wanted & ~slot_mine & slot_free & (ring_in_valid | position > 3'd3)
+                   & ~(ring_in_valid & position == 3'd7);
 
   assign issue_read = read_wanted & (slot_mine | take_slot) & can_issue;
   assign issue_write = write_wanted & can_issue;
@@ -219,7 +226,9 @@ module bre_ring_node #(
     end
 
   // FORWARDING PIPELINE
-  logic [1:0] kind_in;
+  logic [1:0]       kind_in;
+  logic             owner_in;
+  logic [DEPTH-2:0] owner_late;   // the first data byte of a read that takes the slot late
 
   always_comb begin
     kind_in = KIND_FORWARD;
@@ -242,18 +251,35 @@ module bre_ring_node #(
     stage_kind <= {stage_kind[DEPTH-3:0], kind_in};
   end
 
+  // At position p (4 to 7) the frame's first data byte is in stage p - 4, and moves to p - 3.
+  assign owner_in = (kind_in == KIND_FIRST_CORE) & (slot_mine | take_slot);
+
+  always_comb begin
+    owner_late = '0;
+    if (take_slot && position > 3'd3)
+      owner_late[position - 3'd3] = 1'b1;
+  end
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n)
+    if (!ring_rst_n)
+      stage_owner <= '0;
+    else
+      stage_owner <= {stage_owner[DEPTH-3:0], owner_in} | owner_late;
+
   // READ DATA SUBSTITUTION
   logic        out_sent;
   logic        out_answered;
   logic        read_ok;
   logic        last_valid;
   logic [1:0]  last_kind;
+  logic        last_owner;
   logic [23:0] tail;
   logic        lost;
   logic [7:0]  out_byte;
 
   assign last_valid = stage_valid[DEPTH-2];
   assign last_kind = stage_kind[DEPTH-2];
+  assign last_owner = stage_owner[DEPTH-2];
 
   always_ff @(posedge ring_clk)
     if (first_in) begin
@@ -270,7 +296,7 @@ module bre_ring_node #(
   always_ff @(posedge ring_clk)
     if (last_valid) begin
       if (last_kind == KIND_FIRST_CORE)
-        tail <= read_ok ? rsp_rdata[23:0] : 24'd0;
+        tail <= (last_owner & read_ok) ? rsp_rdata[23:0] : 24'd0;
       else if (last_kind == KIND_FIRST_LOCAL)
         tail <= {22'd0, lost, core_in_reset};
       else if (last_kind == KIND_TAIL)
@@ -279,7 +305,7 @@ module bre_ring_node #(
 
   assign out_byte = (last_kind == KIND_FORWARD)                ? stage_data[DEPTH-2] :
                     (last_kind == KIND_TAIL)                   ? tail[23:16] :
-                    (last_kind == KIND_FIRST_CORE && read_ok)  ? rsp_rdata[31:24] :
+                    (last_kind == KIND_FIRST_CORE && last_owner && read_ok) ? rsp_rdata[31:24] :
                                                                  8'd0;
 
   // OUTPUT REGISTER
@@ -299,7 +325,8 @@ module bre_ring_node #(
 
   assign lost_set = (answer_event & ~req_read & lost_now)
                   | (frame_end & want_write & ~issue_write)
-                  | (last_valid & (last_kind == KIND_FIRST_CORE) & ~read_ok);
+                  | (frame_end & want_read & ~issue_read & (position == 3'd7))
+                  | (last_valid & (last_kind == KIND_FIRST_CORE) & last_owner & ~read_ok);
 
   always_ff @(posedge ring_clk or negedge ring_rst_n)
     if (!ring_rst_n)
