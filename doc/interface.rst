@@ -147,6 +147,11 @@ RING_STATUS.LOST.
 A frame whose ``ring_in_valid`` falls before the seventh byte is not performed. A read request has
 then already left; reads have no side effects, so only a write is affected.
 
+The node holds one read in flight. A read takes the node's data slot when it is issued and keeps it
+until its first data byte leaves. A read that finds the slot taken, for example behind a read cut
+after its first data byte, waits for it until the end of its frame. A whole read frame that never
+gets the slot returns 0 and sets RING_STATUS.LOST. A cut one returns 0 and leaves LOST alone.
+
 After a ring reset the node drives ``ring_out_valid`` low and forwards nothing until it has sampled
 one idle cycle. The first valid byte after that idle cycle is a header.
 

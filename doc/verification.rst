@@ -181,6 +181,7 @@ bench at            first draw, all  first draw,      second draw,     second dr
 ==================  ===============  ===============  ===============  ===============
 c572d3c             27 of 30         17 of 20         28 of 30         18 of 20
 9def165             30 of 30         19 of 20         30 of 30         18 of 20
+1ecd44b             30 of 30         19 of 20         not run          not run
 ==================  ===============  ===============  ===============  ===============
 
 The first draw's survivors at c572d3c were caught as follows:
@@ -205,11 +206,12 @@ bit 6 of the carry-save sum forced to 1 (edges run). With no change selected eve
 These survive, and no port or register can show them:
 
 * The ring node's ``slot_mine`` term in ``take_slot`` stuck so that a frame may take the read slot
-  again (94, first draw). It differs from the RTL only where a read slot is freed by the first data
-  byte of an earlier read frame that never held the slot, which needs read frames cut after their
-  first data byte. In exactly those sequences the RTL answers a whole read with 0 and sets LOST,
-  which the ring run shows as a miss (see Open misses). Until the node is corrected there is no
-  correct answer to compare the mutant with.
+  again (95, first draw at 1ecd44b). A frame that holds the slot keeps ``slot_full`` set, since only
+  the holder's own first data byte or the end of a frame cut before that byte clears it, and
+  neither can happen while the frame still wants its read. ``slot_free`` is then 0, unless the
+  holder's byte is at the slot logic in that cycle, which needs eight cycles past the byte and so a
+  frame already ended. ``take_slot`` is therefore 0 whenever ``slot_mine`` is 1, with or without
+  the term.
 * The CORDIC's ``index != LAST`` stuck at 1 in the logic of ``angle`` (100, second draw). The index
   stops at 15 and only a load moves it, and the angle table gives 0 for index 15, so the extra
   updates add or subtract 0.
@@ -224,18 +226,9 @@ The solver's delay-step match (103) is now proved to change no output.
 Open misses
 -----------
 
-* A whole read frame behind two read frames that were cut after their first data byte, each one
-  idle cycle after the one before, returns 0 and sets RING_STATUS.LOST, although its request is
-  issued at t0 + 2 and answered in time. The interface allows 0 only for a read answered late or one
-  that meets a core reset. The ring run checks a whole read of THR_FREQ behind every pair of cut
-  lengths from 4 to 6 bytes and fails on the first pair (4 and 4); the pairs 4 and 5, and 5 and 4,
-  fail as well. In the node a cut read that never held the read slot still sends its first data
-  byte down the pipeline, and when that byte reaches the slot logic it frees the slot that the
-  whole read took in the meantime, so the read's answer is dropped. The check is the last of the
-  ring run, so every earlier check of that run still runs. The RTL is frozen, so the miss stands
-  until the node is corrected. While it stands the bench check fails on the ring run, and the
-  coverage and mutant checks, which need every run to pass, fail with it (sign-off command's
-  function checks at 75b2975).
+None in the base revision at 1ecd44b. The ring run's check of a whole read behind two read frames
+cut after their first data byte failed up to c029c96 (0 returned and LOST set). The node now frees
+the read slot only on the first data byte of the frame that holds it, and the run passes.
 
 ECO revision
 ------------

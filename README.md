@@ -12,8 +12,8 @@ The design is **not signed off**. Two full-size routed databases have been signe
 (the best so far) and R3, the latest (runs/runs.rst). On R2 the sign-off command passes 25 checks,
 DRC, LVS, equivalence, crossings, gate simulation, the power grid and IR drop among them. Setup at
 the slow corner, antennas, clock-pin slew, port-register skew, slew and capacitance, and the clock
-insertion delay are open, and the testbench's new ring run fails on the frozen RTL (see Status
-and signoff/pending).
+insertion delay are open (see Status and signoff/pending). The RTL changed at 1ecd44b (ring node fix,
+multiplier stage balance), and the block is being rebuilt from it as run R4.
 
 ## Targets
 
@@ -25,11 +25,11 @@ runs/runs.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| function: records bit-exact against the model | every bench run passes | not met: 12 of 13 at 75b2975; the ring run fails on the frozen RTL (a whole read after two cut reads returns 0 and sets LOST); 12 of 12 at c029c96 | bench, gatesim |
+| function: records bit-exact against the model | every bench run passes | met at 1ecd44b on the RTL, every run (the ring run failed at c029c96 and passes with the ring node fix); netlists of 1ecd44b not yet simulated | bench |
 | burst time, eight full-span iterations | at most 5,000 cycles | 4,537 cycles | bench, workload |
 | iteration time | at most 600 cycles | 568 cycles | bench, workload |
-| line and branch coverage | at least 90% | 99.2% and 99.2% | function |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 with the bench of 9def165; not measured at 75b2975 while the ring run fails | function |
+| line and branch coverage | at least 90% | 99.2% and 99.2% at 1ecd44b | function |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 at 1ecd44b (first draw) | function |
 | setup at 75 MHz, ss_100C_1v60 | slack at least 0 | not met: -0.191 ns, 15 endpoints, TNS -0.79 ns (R1: -0.280 ns; R3: -1.41 ns) | R2 |
 | hold, every corner | slack at least 0 | met, +0.081 ns worst, both modes (R3: +0.034 ns) | R2 |
 | clock insertion to every flop and macro clock pin | at most 3.0 ns | not met: 3.243 ns at ss_100C_1v60 (mean 2.70 ns) | R1, own script |
@@ -49,9 +49,15 @@ runs/runs.rst.
 ## RTL freeze
 
 The RTL is frozen at commit c029c96. From here on an RTL change needs a reason from a report, a
-review or a failing test. Changes since: an elaboration check that stops any `LANES` other than 2
-(d89c490, netlist unchanged, since only two lanes are built). The floorplan takes the frozen core
-of 6,800 sites by 821 rows from flow/settings.tcl. At freeze:
+review or a failing test. Changes since:
+
+| commit | change | reason |
+|---|---|---|
+| d89c490 | elaboration stops for any `LANES` other than 2 (netlist unchanged) | only two lanes are built |
+| 1ecd44b | ring node: only the first data byte of the read that holds the data slot frees it | the ring run failed: a whole read after two cut reads returned 0 and set LOST |
+| 1ecd44b | multipliers: the stage register sits ahead of the last carry-save level (latency unchanged, 96 more flops) | setup missed by 0.191 ns at u_mul_x in R2 with 19 to 21 cells in the first stage (runs/r2_setup_paths.rst) |
+
+The floorplan takes the frozen core of 6,800 sites by 821 rows from flow/settings.tcl. At freeze:
 
 | figure | value |
 |---|---|
@@ -91,9 +97,6 @@ Open (each with its figure in signoff/pending):
 - Slew over 1 ns on 395 pins and capacitance on 44 (R2). R3 removes the SRAM pin classes (own
   ties, a buffer at each far SRAM input) and reads 246 and 38.
 - R3 has 3 shorts in the solver after the ECO stage's last antenna round; R2 is LVS clean.
-- The testbench's ring run fails on the frozen RTL: a whole read after two cut reads returns 0 and
-  sets LOST. Gate simulation fails with it, and coverage and mutants cannot be measured until it
-  passes. An RTL fix with this run as its reason is the next RTL change.
 - The cell count is twice the plan's estimate (doc/plan.rst, Size).
 - In the base revision the converged delay is biased by up to 0.36 samples when the true delay lies
   more than about 0.55 samples above an integer (doc/plan.rst, Accuracy). The delay-rounding
