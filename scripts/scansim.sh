@@ -49,7 +49,9 @@ fi
 lengths=$(awk '{printf "+length%s=%s ", $1, $2}' "$out/chains.txt")
 
 # COMPILE
-if ! iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s bre_scan_tb -o "$out/bre_scan.vvp" \
+# Flops and latches get 1 ns from clock to output, the clock tree none. At zero delay, a flop
+# behind the tree's port delay cells clocked after its chain neighbour had already changed.
+if ! iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s bre_scan_tb -o "$out/bre_scan.vvp" \
         tests/scansim/bre_scan_tb.sv "$netlist" tb/models/*.v \
         "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" > "$out/compile.log" 2>&1; then
     head -20 "$out/compile.log"
