@@ -23,7 +23,8 @@ E1    d15317b       ECO, GDS   -0.187      not run     not run    not run   not 
 Records: :doc:`p1_place_no_adder_map`, :doc:`p2_place_adder_map`, :doc:`p3_place`, :doc:`p4_place`, :doc:`p5_place`, :doc:`t1_clock_tree_trial` (T1: trial tree, insertion 4.60 ns at global route),
 :doc:`r1_first_full_pass` (R1: the whole block to GDS and the sign-off command in full), :doc:`r2_clock_stages` and :doc:`r2_setup_paths` (R2 analysed), :doc:`r3_clock_trials` (tree variants at global route), :doc:`r3_pin_buffers` (R3: SRAM pin buffers and ties, smaller ring leaves),
 :doc:`r2_eco_stages` (E1: the ECO revision's two stages on R2's database, equivalent to the patched
-RTL; WNS at ss_100C_1v60 after the rounding stage).
+RTL; WNS at ss_100C_1v60 after the rounding stage), :doc:`r2_scan_shift` (the scan shift simulation's misses on
+chains 3 and 4 of R2 and E1, a zero-delay race behind the clock tree's delay cells).
 
 R1's figures are the sign-off command's, from extracted parasitics; its cell count and area are at
 global route and include the clock tree and the repair buffers, not the taps. R2 is R1 after the

@@ -104,9 +104,9 @@ Open (each with its figure in signoff/pending):
   outside the sign-off command: 11 of 12 runs pass, the ring run fails as on the base). `make eco`
   applies it to the routed database in two stages (flow/eco_rounding.tcl, flow/eco_overflow.tcl).
   On R2's database (run E1) they added or removed 63 and 103 instances, both stages are equivalent
-  to the patched RTL, and routing passes. The scan shift simulation misses on chains 3 and 4 of R2's
-  own database (first known bit two shifts early); the rest of the ECO sign-off
-  (signoff/bre-eco.toml) is not done yet.
+  to the patched RTL, and routing passes. The scan shift simulation passes on all eight chains of
+  R2 and of E1 (runs/r2_scan_shift.rst); the rest of the ECO sign-off (signoff/bre-eco.toml) is
+  not done yet.
 
 ## Using the repository
 
