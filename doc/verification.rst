@@ -181,7 +181,7 @@ bench at            first draw, all  first draw,      second draw,     second dr
 ==================  ===============  ===============  ===============  ===============
 c572d3c             27 of 30         17 of 20         28 of 30         18 of 20
 9def165             30 of 30         19 of 20         30 of 30         18 of 20
-1ecd44b             30 of 30         19 of 20         not run          not run
+1ecd44b             30 of 30         19 of 20         30 of 30         18 of 20
 ==================  ===============  ===============  ===============  ===============
 
 The first draw's survivors at c572d3c were caught as follows:
