@@ -194,6 +194,10 @@ SECTIONS_2_overflow = SCAN CLOCKS ROUTING ROUTER ANTENNAS FILL
 
 eco: $(ECO)/final.gds $(ECO)/final.v
 
+# The patched netlists are the ECO sign-off's synthesis files, not
+# intermediates to delete once the patch script has read them.
+.PRECIOUS: $(ECO)/%/1_synth.v $(ECO)/%/flat.json
+
 $(ECO)/%/1_synth.v: FORCE
 	@test -d $(ECO_RTL_$*) || (echo "$(ECO_RTL_$*) is missing: run make eco-rounding eco-rtl"; false)
 	$(MAKE) --no-print-directory -f flow/Makefile synth FLOW_RUN=$(ECO)/$* VERILOG_FILES="$(sort $(wildcard $(ECO_RTL_$*)/*.sv))"
