@@ -127,44 +127,6 @@ $(FLOW_RUN)/final.gds: $(FLOW_RUN)/final.odb $(FLOW_RUN)/kit/klayout.lyt
 		-rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(FLOW_RUN)/kit/klayout.lyt \
 		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_RUN)/logs/gds.log 2>&1 || (tail -20 $(FLOW_RUN)/logs/gds.log; false)
 
-# HAND-OFF VIEWS
-# Each view is written from the final database in an OpenROAD session of its
-# own with one corner loaded. The SDC is resolved at the slow corner, where
-# the port budgets bind.
-.PHONY: views
-VIEWS = $(FLOW_RUN)/views
-VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bre_$(corner).spef)
-VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bre_$(corner).lib)
-SECTIONS_views = FLOORPLAN FILL
-
-views: $(VIEWS)/bre.lef $(VIEWS)/bre.v $(VIEW_SPEF) $(VIEW_LIBS) $(VIEWS)/bre.sdc
-
-$(FLOW_RUN)/hash/views: flow/views.tcl flow/settings.tcl $(KIT_VIEWS) FORCE
-	$(inputs_hash)
-
-define view_session
-	@mkdir -p $(VIEWS) $(FLOW_RUN)/logs
-	CORNER=$(2) $(OPENROAD) flow/views_$(1).tcl > $(FLOW_RUN)/logs/views_$(notdir $@).log 2>&1 \
-		|| (tail -20 $(FLOW_RUN)/logs/views_$(notdir $@).log; false)
-	@test -s $@ || (echo "$@ was not written"; false)
-endef
-
-$(VIEWS)/bre.lef: flow/views_lef.tcl $(FLOW_RUN)/final.odb $(FLOW_RUN)/hash/views
-	$(call view_session,lef,tt_025C_1v80)
-
-$(VIEWS)/bre.v: flow/views_netlist.tcl $(FLOW_RUN)/final.odb $(FLOW_RUN)/hash/views
-	$(call view_session,netlist,tt_025C_1v80)
-
-$(VIEW_SPEF): $(VIEWS)/bre_%.spef: flow/views_spef.tcl $(FLOW_RUN)/final.odb $(FLOW_RUN)/hash/views
-	$(call view_session,spef,$*)
-
-$(VIEW_LIBS): $(VIEWS)/bre_%.lib: flow/views_lib.tcl $(VIEWS)/bre_%.spef constraints/func.sdc constraints/bre.sdc $(FLOW_RUN)/hash/views
-	$(call view_session,lib,$*)
-
-$(VIEWS)/bre.sdc: flow/views_sdc.tcl $(VIEWS)/bre_ss_100C_1v60.spef constraints/func.sdc constraints/bre.sdc $(FLOW_RUN)/hash/views
-	$(call view_session,sdc,ss_100C_1v60)
-
 # Clock insertion delay of a stage's database (STAGE=11_cts, default final)
 insertion:
 	$(OPENROAD) scripts/insertion_delay.tcl
@@ -235,3 +197,86 @@ $(ECO)/final.gds: $(ECO)/final.odb $(ECO)/kit/klayout.lyt
 		-rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach cell,$(SRAM_CELLS),$(KIT_SRAM)/gds/$(cell).gds)" \
 		-rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(ECO)/kit/klayout.lyt \
 		-r $(FLOW_HOME)/util/def2stream.py > $(ECO)/logs/gds.log 2>&1 || (tail -20 $(ECO)/logs/gds.log; false)
+
+# HAND-OFF VIEWS
+# One make views writes both revisions, each from its final database and GDS
+# as they stand:
+#
+#   FLOW_RUN/views/base/   from FLOW_RUN/final.odb and FLOW_RUN/final.gds
+#   FLOW_RUN/views/eco/    from FLOW_RUN/eco/final.odb and FLOW_RUN/eco/final.gds
+#
+#   bre.gds                       layout, linked from the run (copied across file systems)
+#   bre.lef                       abstract, tt_025C_1v80
+#   bre.v                         netlist without fill, tap and decap cells
+#   bre_<corner>.spef             parasitics at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+#   bre_<corner>.lib              timing model in func mode, same three corners
+#   bre_func.sdc, bre_shift.sdc   constraints of each mode, resolved at ss_100C_1v60
+#
+# Each view is written in an OpenROAD session of its own with one corner
+# loaded. The databases are not rebuilt here. A checksum of each stands in
+# for it, so views of a copied run folder start no flow stage.
+.PHONY: views views-base views-eco
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES = func shift
+VIEW_DB_base = $(FLOW_RUN)/final.odb
+VIEW_DB_eco = $(ECO)/final.odb
+VIEW_GDS_base = $(FLOW_RUN)/final.gds
+VIEW_GDS_eco = $(ECO)/final.gds
+VIEW_MAKE_base = make gds
+VIEW_MAKE_eco = make eco
+SECTIONS_views = FLOORPLAN FILL
+
+view_files = $(addprefix $(FLOW_RUN)/views/$(1)/,bre.gds bre.lef bre.v \
+	$(foreach corner,$(VIEW_CORNERS),bre_$(corner).spef bre_$(corner).lib) \
+	$(foreach mode,$(VIEW_MODES),bre_$(mode).sdc))
+
+views: views-base views-eco
+views-base: $(call view_files,base)
+views-eco: $(call view_files,eco)
+
+$(FLOW_RUN)/hash/views: flow/views.tcl flow/settings.tcl $(KIT_VIEWS) FORCE
+	$(inputs_hash)
+
+# revision, script, corner, mode
+define view_session
+	@mkdir -p $(dir $@) $(FLOW_RUN)/logs
+	REVISION=$(1) VIEW_DB=$(VIEW_DB_$(1)) VIEW_DIR=$(dir $@) CORNER=$(3) MODE=$(4) \
+		$(OPENROAD) flow/views_$(2).tcl > $(FLOW_RUN)/logs/views_$(1)_$(notdir $@).log 2>&1 \
+		|| (tail -20 $(FLOW_RUN)/logs/views_$(1)_$(notdir $@).log; false)
+	@test -s $@ || (echo "$@ was not written"; false)
+endef
+
+define revision_views
+$(FLOW_RUN)/hash/views_$(1): FORCE
+	@test -s $(VIEW_DB_$(1)) || (echo "$(VIEW_DB_$(1)) is missing: run $(VIEW_MAKE_$(1))"; false)
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(VIEW_DB_$(1)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_RUN)/views/$(1)/bre.gds: FORCE
+	@test -s $(VIEW_GDS_$(1)) || (echo "$(VIEW_GDS_$(1)) is missing: run $(VIEW_MAKE_$(1))"; false)
+	@test $(VIEW_GDS_$(1)) -nt $(VIEW_DB_$(1)) || (echo "$(VIEW_GDS_$(1)) is older than $(VIEW_DB_$(1)): run $(VIEW_MAKE_$(1))"; false)
+	@mkdir -p $$(dir $$@)
+	@test $$@ -ef $(VIEW_GDS_$(1)) || ln -f $(VIEW_GDS_$(1)) $$@ 2>/dev/null || cp $(VIEW_GDS_$(1)) $$@
+
+$(FLOW_RUN)/views/$(1)/bre.lef: flow/views_lef.tcl $(FLOW_RUN)/hash/views_$(1) $(FLOW_RUN)/hash/views
+	$$(call view_session,$(1),lef,tt_025C_1v80)
+
+$(FLOW_RUN)/views/$(1)/bre.v: flow/views_netlist.tcl $(FLOW_RUN)/hash/views_$(1) $(FLOW_RUN)/hash/views
+	$$(call view_session,$(1),netlist,tt_025C_1v80)
+
+$(foreach corner,$(VIEW_CORNERS),$(FLOW_RUN)/views/$(1)/bre_$(corner).spef): $(FLOW_RUN)/views/$(1)/bre_%.spef: \
+		flow/views_spef.tcl $(FLOW_RUN)/hash/views_$(1) $(FLOW_RUN)/hash/views
+	$$(call view_session,$(1),spef,$$*)
+
+$(foreach corner,$(VIEW_CORNERS),$(FLOW_RUN)/views/$(1)/bre_$(corner).lib): $(FLOW_RUN)/views/$(1)/bre_%.lib: \
+		flow/views_lib.tcl $(FLOW_RUN)/views/$(1)/bre_%.spef constraints/func.sdc constraints/bre.sdc $(FLOW_RUN)/hash/views
+	$$(call view_session,$(1),lib,$$*)
+
+$(foreach mode,$(VIEW_MODES),$(FLOW_RUN)/views/$(1)/bre_$(mode).sdc): $(FLOW_RUN)/views/$(1)/bre_%.sdc: \
+		flow/views_sdc.tcl $(FLOW_RUN)/views/$(1)/bre_ss_100C_1v60.spef constraints/%.sdc constraints/bre.sdc $(FLOW_RUN)/hash/views
+	$$(call view_session,$(1),sdc,ss_100C_1v60,$$*)
+endef
+
+$(eval $(call revision_views,base))
+$(eval $(call revision_views,eco))

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 
-set views_dir $run_dir/views
+set views_dir $::env(VIEW_DIR)
+set revision $::env(REVISION)
 set corner $::env(CORNER)
 
 # ONE CORNER
@@ -10,4 +11,4 @@ define_corners $corner
 read_liberty -corner $corner $cell_libs/sky130_fd_sc_hd__$corner.lib
 foreach lib $sram_libs { read_liberty -corner $corner $lib }
 
-read_db $run_dir/final.odb
+read_db $::env(VIEW_DB)

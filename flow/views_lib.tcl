@@ -11,4 +11,4 @@ foreach file $sdc_files { read_sdc $file }
 set_propagated_clock [all_clocks]
 
 # TIMING MODEL
-write_timing_model -library_name bre_$corner -cell_name bre $views_dir/bre_$corner.lib
+write_timing_model -library_name bre_${revision}_$corner -cell_name bre $views_dir/bre_$corner.lib
