@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Full sign-off: rebuilds the block to GDS, runs the sign-off command on every
-# group, mode and corner, then the project's own checks on the final database.
-# One line per check, a closing count, and exit 1 if any check failed.
+# Full sign-off: rebuilds the base revision to GDS and the ECO revision on it,
+# runs the sign-off command on each, then the project's own checks and the
+# hand-off views of both. One line per check, a closing count, and exit 1 if
+# any check failed.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -26,20 +27,34 @@ run_check() {
   grep -E "^SIGNOFF|^figures:|^core |^limit |^ss_|^tt_|^ff_" "$log" | sed 's/^/    /' || true
 }
 
-# BUILD
+# BASE REVISION
+# Synthesis to GDS, then every group, mode and corner of the sign-off command.
 run_check gds make -f flow/Makefile gds FLOW_RUN=$run
+run_check signoff signoff run signoff/bre.toml -D run=$run --out build/signoff_all/bre
 
-# SIGN-OFF COMMAND
-# Every group, mode and corner; its verdict is the last line of the log.
-run_check signoff signoff run signoff/bre.toml
+# ECO REVISION
+# Both stages on the base's routed database. Each stage is judged against the
+# database it started from, the overflow stage by default. The ECO bench in
+# build/eco/tb is named by eco/design.json, so it is patched in first.
+run_check eco make eco FLOW_RUN=$run
+run_check eco-tb make eco-tb
+run_check signoff-rounding signoff run signoff/bre-eco.toml -D run=$run -D eco=rounding --out build/signoff_all/bre-eco-rounding
+run_check signoff-overflow signoff run signoff/bre-eco.toml -D run=$run --out build/signoff_all/bre-eco-overflow
 
 # OWN CHECKS
 # Floorplan, utilization and scan targets on the placed database, scan shift
-# and four-state simulation, and the clock insertion delay on the final one.
+# of each revision against its own chain record, four-state simulation, and
+# the clock insertion delay of each final database.
 run_check floorplan make -f flow/Makefile check FLOW_RUN=$run
 run_check scansim scripts/scansim.sh $run/final.odb
+run_check eco-scansim make eco-scansim FLOW_RUN=$run
 run_check xsim scripts/xsim.sh
 run_check insertion make -f flow/Makefile insertion FLOW_RUN=$run
+run_check eco-insertion env STAGE=eco/final make -f flow/Makefile insertion FLOW_RUN=$run
+
+# HAND-OFF VIEWS
+run_check views make -f flow/Makefile views FLOW_RUN=$run
+run_check views-content scripts/check_views.sh $run/views/base $run/views/eco
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
