@@ -7,20 +7,22 @@ the chip needs around it. The ports, record and registers are in :doc:`interface
 Views
 -----
 
-``make views`` writes the hand-off views from the final database into ``views/`` in the run
-folder (``build/flow/views`` by default). Each view is written in an OpenROAD session of its own
+``make views`` writes the hand-off views of both revisions into the run folder
+(``build/flow`` by default): ``views/base/`` from ``final.odb`` and ``views/eco/`` from
+``eco/final.odb``. Both folders hold the same file names, and ``scripts/check_views.sh`` checks them. Each view is written in an OpenROAD session of its own
 with a single corner loaded, and each file is its own make target, so one view can be rebuilt
-alone. The GDS comes from ``make gds``.
+alone. The GDS is linked from ``final.gds`` (``make gds``) or ``eco/final.gds`` (``make eco``), and the
+target stops if it is missing or older than its database.
 
 =======  ======================  ===================================================  ================
 view     file                    how it is made                                       corner
 =======  ======================  ===================================================  ================
-GDS      ``final.gds``           the routed DEF streamed by KLayout, fill included    none
+GDS      ``bre.gds``             the routed DEF streamed by KLayout, fill included    none
 LEF      ``bre.lef``             ``write_abstract_lef -bloat_occupied_layers``        none
 netlist  ``bre.v``               ``write_verilog`` without fill, tap and decap cells  none
 SPEF     ``bre_<corner>.spef``   ``extract_parasitics`` with the kit's OpenRCX rules  each of three
 Liberty  ``bre_<corner>.lib``    ``write_timing_model`` on that corner's SPEF         each of three
-SDC      ``bre.sdc``             ``write_sdc`` after the functional constraints       ss_100C_1v60
+SDC      ``bre_<mode>.sdc``      ``write_sdc`` after each mode's constraints          ss_100C_1v60
 =======  ======================  ===================================================  ================
 
 The three corners are ss_100C_1v60 with maximum RC, tt_025C_1v80 with nominal RC and ff_n40C_1v95
@@ -43,49 +45,100 @@ with minimum RC. The SRAMs have a typical Liberty view only, and it is used at e
   ``write_timing_model`` would count the clock port's driver into every arc and the chip's timer
   adds its own drivers. Derates are not part of the views, so the chip applies its own OCV. The
   clock pins carry the block's insertion delay as minimum and maximum clock tree path arcs.
-* SDC. ``bre.sdc`` holds the functional constraints as sign-off reads them, resolved against the
-  routed tree at ss_100C_1v60. Port delays count from a register near the mean clock arrival
-  (``-reference_pin``), and the tree lag in each budget is written as a figure. It is shipped
-  resolved because the source constraints call helper procedures that only the sign-off
-  environment provides. With ``bre.v`` and ``bre_ss_100C_1v60.spef`` it reproduces the block's
-  slow-corner timing in any STA. The lag differs at the other corners, so port hold at the fast
-  corner is judged from the ff Liberty view. Shift mode has no file of its own. It differs from
-  functional mode only in the 40 ns period of both clocks and in ``scan_en`` and ``test_mode``
-  held at 1.
+* SDC. ``bre_func.sdc`` and ``bre_shift.sdc`` hold each mode's constraints as sign-off reads them,
+  resolved against the routed tree at ss_100C_1v60, with port delays counted from a register near
+  the mean clock arrival (``-reference_pin``). They are shipped resolved because the source
+  constraints call helper procedures that only the sign-off environment provides. The lag differs
+  at the other corners, so port hold at the fast corner is judged from the ff Liberty view.
+* Liberty. VPWR and VGND appear as input pins without arcs or capacitance.
 
 Clocks and resets
 -----------------
 
-* ``clk`` (75 MHz) enters at the south edge centre. The block's tree is built to an insertion
-  delay of at most 3.0 ns, the depth of the front end's and the timebase's trees, so the port
-  budgets hold when the chip's tree to ``clk`` matches theirs.
-* ``ring_clk`` (25 MHz) is asynchronous to ``clk``. It enters at the north edge.
-* ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released inside the block. They must be
-  asserted together at power-up, ``rst_n`` for at least 16 ``clk`` cycles and ``ring_rst_n`` for at
-  least 8 ``ring_clk`` cycles, with both clocks running.
+* ``clk`` (75 MHz) enters at the south edge centre and ``ring_clk`` (25 MHz, asynchronous) at the
+  north edge. Both revisions share one tree, since the ECO stages only join new flops to
+  existing leaves.
+* ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released inside the block. They must
+  be asserted together at power-up, ``rst_n`` for at least 16 ``clk`` cycles and ``ring_rst_n`` for
+  at least 8 ``ring_clk`` cycles, with both clocks running. What each clears is given in
+  :doc:`interface` (Resets), for both revisions.
 * ``scan_en`` and ``test_mode`` must be 0 in functional mode. In scan shift both are 1, both clocks
   run at 40 ns and the resets are held inactive.
+
+The figures below are from run R2 (base) and run E1 (both ECO stages on R2's database), read from
+views written by ``make views`` with the scripts of db97976 and from ``make insertion``. A rebuilt
+run replaces a column.
+
+Clock tree arcs of the Liberty views (rise, ns, no derate):
+
+==============  ===========  ===========  ===========  ===========
+corner          clk R2       clk E1       ring_clk R2  ring_clk E1
+==============  ===========  ===========  ===========  ===========
+ss_100C_1v60    0.950-2.901  0.950-2.900  0.813-0.988  0.813-0.988
+tt_025C_1v80    0.542-1.622  0.542-1.622  0.460-0.572  0.461-0.573
+ff_n40C_1v95    0.363-1.045  0.363-1.044  0.314-0.398  0.314-0.398
+==============  ===========  ===========  ===========  ===========
+
+Insertion delay of ``clk`` with the sign-off derates (``make insertion``, ns):
+
+==============  ==========  ==========  ==========  ==========
+corner          mean R2     max R2      mean E1     max E1
+==============  ==========  ==========  ==========  ==========
+ss_100C_1v60    2.710       3.297       2.712       3.297
+tt_025C_1v80    1.511       1.851       1.513       1.851
+ff_n40C_1v95    0.988       1.196       0.989       1.195
+==============  ==========  ==========  ==========  ==========
+
+The 3.0 ns limit is missed at ss_100C_1v60 on 823 (R2) and 883 (E1) clock pins, and port registers
+sit up to 0.532 ns (R2) and 0.535 ns (E1) from the mean. Both stand as open items.
 
 Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the block's registers. The neighbours launch and
-capture through trees of 3.0 ns at ss_100C_1v60, so where the block's mean arrival is shorter, the
-difference is added to each input budget and each output must hold for that much longer. At the
-typical and fast corners the neighbours' trees are taken as 1.74 ns and 1.20 ns, which is how a
-buffered tree scales in this kit (the block's own mean arrival is 0.58 and 0.40 of its slow-corner
-value there).
+capture through trees of 3.0 ns at ss_100C_1v60, 1.74 ns at tt_025C_1v80 and 1.20 ns at
+ff_n40C_1v95. The lag is the neighbours' tree less the block's mean arrival, never below zero. It
+is added to each input budget, and each output minimum delay is its negative. ``bre_func.sdc``
+holds the resolved figures at ss_100C_1v60 with a reference register near the mean (R2:
+``u_bank_ctrl/context_settings[1][104]`` and ``u_ring_node/frame_data[26]``; E1:
+``u_coarse/u_peak/square_carry_q[18]`` and ``u_ring_node/frame_data[30]``).
 
-===================  ==========================  =============
-ports                budget                      edge
-===================  ==========================  =============
-s_axis_*             input 5.3 ns                west
-stamp                input 6.7 ns                west
-m_axis_*             input and output 6.0 ns     east
-ring_in_*            input 16 ns (ring_clk)      north
-ring_out_*           output 16 ns (ring_clk)     north
-scan_in, scan_out    40% of the shift period     south
-===================  ==========================  =============
+==================  ==============  ========================  ========================
+ports               budget          R2 written (ns)           E1 written (ns)
+==================  ==============  ========================  ========================
+s_axis_*            5.3 in          5.7175                    5.7149
+stamp               6.7 in          7.1175                    7.1149
+m_axis_tready       6.0 in          6.4175                    6.4149
+m_axis_* outputs    6.0 out         max 6.0, min -0.4175      max 6.0, min -0.4149
+ring_in_*           16 in           17.7771                   17.7770
+ring_out_*          16 out          max 16.0, min -1.7771     max 16.0, min -1.7770
+scan_in, scan_out   40% of period   5.333 func, 16.0 shift    5.333 func, 16.0 shift
+==================  ==============  ========================  ========================
+
+Scan chains
+-----------
+
+Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. The ECO stages put each new flop into
+the nearest ``clk`` chain. The lengths are the stitch log's (``logs/9_stitch.log``) and the ECO
+record's (``eco/logs/chains.log``).
+
+=====  ========  ========  ========  ==============================================================
+chain  clock     R2        E1        flops added by the ECO
+=====  ========  ========  ========  ==============================================================
+0      clk       850       850
+1      clk       828       828
+2      clk       834       834
+3      clk       834       834
+4      clk       867       869       ``u_correlator/wrapped``, ``u_regs/overflow``
+5      clk       826       830       ``u_delay_split/k[8]``, ``u_refine/overflow``,
+                                     ``u_result/slot0[214]``, ``u_result/slot1[214]``
+6      clk       824       824
+7      ring_clk  255       255
+=====  ========  ========  ========  ==============================================================
+
+The scan shift simulation passes on chains 0 to 2 and 5 to 7 of both revisions and misses on
+chains 3 and 4 (the first known bit comes out two shifts early), so those two lengths are not yet
+confirmed by simulation.
 
 Power
 -----
