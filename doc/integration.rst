@@ -136,9 +136,8 @@ chain  clock     R2        E1        flops added by the ECO
 7      ring_clk  255       255
 =====  ========  ========  ========  ==============================================================
 
-The scan shift simulation passes on chains 0 to 2 and 5 to 7 of both revisions and misses on
-chains 3 and 4 (the first known bit comes out two shifts early), so those two lengths are not yet
-confirmed by simulation.
+The scan shift simulation (``make scansim``, ``make eco-scansim``) passes on all eight chains of
+both revisions with these lengths (runs/r2_scan_shift.rst).
 
 Power
 -----
