@@ -127,14 +127,16 @@ check, and the sign-off command's early checks on the placed database. It ends w
 | `make synth`, `make place` | the flow through synthesis or global placement, in build/flow/ |
 | `make check` | floorplan and scan targets on the placed database |
 | `make route`, `make gds` | clock tree, routing, ECO repair, fill and GDS |
-| `make views` | hand-off views: LEF, netlist, Liberty and SPEF per corner, SDC |
-| `make signoff` | from a clean checkout: the flow to GDS, the sign-off command in full, and the own checks on the final database |
+| `make views` | hand-off views of both revisions in build/flow/views/base and views/eco: GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff, SDC per mode (func, shift) |
+| `make signoff` | from a clean checkout: the base to GDS and the sign-off command in full, then the ECO revision on it and its two stage sign-offs, the own checks on both, and the views |
 | `make insertion` | clock insertion delay to every flop and macro clock pin, at each corner |
 | `make early` | the sign-off command's early checks on the placed database |
 | `make xsim` | four-state simulation (Icarus): no control output unknown after reset |
 | `make scansim` | shift through every scan chain of the stitched netlist |
 | `make eco-rtl` | the ECO revision's RTL in build/eco/rtl/ (rtl/ with both patches); `eco-rounding`, `eco-overflow` apply one each |
 | `make eco-lint`, `make eco-synth` | Verilator lint and read_slang elaboration, or the flow's synthesis, of the ECO revision |
+| `make eco` | the ECO revision's two stages (rounding, then overflow) on the base's routed database, in build/flow/eco/ |
+| `make eco-tb`, `make eco-scansim`, `make eco-slack` | the ECO bench in build/eco/tb, scan shift of the ECO database, delay-split slack before and after rounding |
 
 `build/` holds every result and is not committed.
 
