@@ -110,6 +110,18 @@ $(FLOW_RUN)/14_droute_slow.spef: flow/extract.tcl $(FLOW_RUN)/14_droute.odb
 $(eval $(call stage,14_droute,eco,15_eco,$(FLOW_RUN)/14_droute_slow.spef))
 $(eval $(call stage,15_eco,finish,final))
 
+# SECOND REPAIR ROUND
+# A trial stage on the finished database (make fix), outside the chain to the
+# GDS until a run shows what it gains.
+SECTIONS_fix = REPAIR ROUTING ROUTER ANTENNAS FILL
+$(FLOW_RUN)/final_slow.spef: flow/fix_extract.tcl $(FLOW_RUN)/final.odb
+	$(OPENROAD) flow/fix_extract.tcl > $(FLOW_RUN)/logs/fix_extract.log 2>&1 || (tail -20 $(FLOW_RUN)/logs/fix_extract.log; false)
+
+$(eval $(call stage,final,fix,16_fix,$(FLOW_RUN)/final_slow.spef))
+
+.PHONY: fix
+fix: $(FLOW_RUN)/16_fix.odb
+
 route: $(FLOW_RUN)/final.odb
 gds: $(FLOW_RUN)/final.gds
 

@@ -1,0 +1,102 @@
+source flow/open.tcl
+source flow/route_procs.tcl
+open_stage final
+
+# Master, location and pin connections of every instance, to find the cells
+# that a repair added, moved, resized or rewired.
+proc instance_signatures {} {
+    set signatures [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} { lappend pins [[$iterm getMTerm] getName]:[$net getName] }
+        }
+        dict set signatures [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] {*}[lsort $pins]]
+    }
+    return $signatures
+}
+
+# Every net on a changed or removed cell loses its wires, so that the
+# incremental route gives it new ones. Returns the number of nets.
+proc destroy_changed_wires {before} {
+    set block [ord::get_db_block]
+    set after [instance_signatures]
+    set touched [dict create]
+    dict for {name now} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        set pins [lrange $now 3 end]
+        if {[dict exists $before $name]} { lappend pins {*}[lrange [dict get $before $name] 3 end] }
+        foreach pin $pins { dict set touched [join [lrange [split $pin :] 1 end] :] 1 }
+    }
+    dict for {name old} $before {
+        if {[dict exists $after $name]} continue
+        foreach pin [lrange $old 3 end] { dict set touched [join [lrange [split $pin :] 1 end] :] 1 }
+    }
+    set rerouted 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+    return $rerouted
+}
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+foreach file $sdc_files { read_sdc $file }
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# EXTRACTED TIMING
+foreach scene {slow fast} { read_spef -corner $scene $run_dir/final_$scene.spef }
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# REPAIR
+# A second round on the finished database, from parasitics that include the
+# ECO stage's own reroutes and diodes. In run R4 those left wire repeaters
+# driving up to 438 fF with 3.6 ns of slew.
+remove_fillers
+set_dont_use [get_lib_cells $eco_dont_use]
+set before [instance_signatures]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] in {PLACED}} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+global_connect
+puts "fix: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [destroy_changed_wires $before] nets rerouted"
+global_route -end_incremental -resistance_aware -allow_congestion
+
+# ROUTE
+set_thread_count $route_threads
+detailed_route -droute_end_iter $route_iterations -output_drc $run_dir/fix_drc.rpt -verbose 1
+antenna_rounds 2 $run_dir/fix_drc.rpt
+check_antennas -report_file $run_dir/fix_antenna.rpt
+route_clean $run_dir/fix_drc.rpt 2
+
+# FILLER
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+save_stage 16_fix
+write_def $run_dir/16_fix.def
+write_verilog $run_dir/16_fix.v
