@@ -104,7 +104,12 @@ $(eval $(call stage,10_repair,cts,11_cts))
 $(eval $(call stage,11_cts,post_cts,12_post_cts))
 $(eval $(call stage,12_post_cts,groute,13_groute))
 $(eval $(call stage,13_groute,droute,14_droute))
-$(FLOW_RUN)/14_droute_slow.spef: flow/extract.tcl $(FLOW_RUN)/14_droute.odb
+# Extraction reruns only when its inputs' content changes, as a stage does:
+# the SPEF carries its date, so a needless rerun would redo the ECO stage.
+$(FLOW_RUN)/hash/extract: flow/extract.tcl $(FLOW_RUN)/14_droute.odb FORCE
+	$(inputs_hash)
+
+$(FLOW_RUN)/14_droute_slow.spef: $(FLOW_RUN)/hash/extract
 	$(OPENROAD) flow/extract.tcl > $(FLOW_RUN)/logs/extract.log 2>&1 || (tail -20 $(FLOW_RUN)/logs/extract.log; false)
 
 $(eval $(call stage,14_droute,eco,15_eco,$(FLOW_RUN)/14_droute_slow.spef))
@@ -114,7 +119,10 @@ $(eval $(call stage,15_eco,finish,final))
 # A trial stage on the finished database (make fix), outside the chain to the
 # GDS until a run shows what it gains.
 SECTIONS_fix = REPAIR ROUTING ROUTER ANTENNAS FILL
-$(FLOW_RUN)/final_slow.spef: flow/fix_extract.tcl $(FLOW_RUN)/final.odb
+$(FLOW_RUN)/hash/fix_extract: flow/fix_extract.tcl $(FLOW_RUN)/final.odb FORCE
+	$(inputs_hash)
+
+$(FLOW_RUN)/final_slow.spef: $(FLOW_RUN)/hash/fix_extract
 	$(OPENROAD) flow/fix_extract.tcl > $(FLOW_RUN)/logs/fix_extract.log 2>&1 || (tail -20 $(FLOW_RUN)/logs/fix_extract.log; false)
 
 $(eval $(call stage,final,fix,16_fix,$(FLOW_RUN)/final_slow.spef))

@@ -56,6 +56,14 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [signature $inst]
 }
+
+# INCREMENTAL ROUTE
+# The rerouted nets' guides are judged at the tracks' full capacity. With the
+# 20% adjustment of the base's global route, the guides around the rounding
+# patch came out congested on R4's database and the detailed router refused
+# them (DRT-0352).
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_global_routing_layer_adjustment $signal_layers 0
 global_route -start_incremental
 
 # APPLY
