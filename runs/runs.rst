@@ -18,17 +18,21 @@ R1    c029c96       GDS        -0.280      -3.16       met        0         0   
 R2    c029c96       ECO, GDS   -0.191      -0.79       +0.081     0         0          not run   736,086
 R3    c029c96       ECO, GDS   -1.41       -3.78       +0.034     0         4 shorts   not run   736,890
 E1    d15317b       ECO, GDS   -0.187      not run     not run    not run   not run    not run   not run
+R4    1ecd44b       ECO, GDS   -0.083      -0.28       +0.082     0         0          not run   740,994
 ====  ============  =========  ==========  ==========  =========  ========  =========  ========  ==============
 
 Records: :doc:`p1_place_no_adder_map`, :doc:`p2_place_adder_map`, :doc:`p3_place`, :doc:`p4_place`, :doc:`p5_place`, :doc:`t1_clock_tree_trial` (T1: trial tree, insertion 4.60 ns at global route),
 :doc:`r1_first_full_pass` (R1: the whole block to GDS and the sign-off command in full), :doc:`r2_clock_stages` and :doc:`r2_setup_paths` (R2 analysed), :doc:`r3_clock_trials` (tree variants at global route), :doc:`r3_pin_buffers` (R3: SRAM pin buffers and ties, smaller ring leaves),
 :doc:`r2_eco_stages` (E1: the ECO revision's two stages on R2's database, equivalent to the patched
 RTL; WNS at ss_100C_1v60 after the rounding stage), :doc:`r2_scan_shift` (the scan shift simulation's misses on
-chains 3 and 4 of R2 and E1, a zero-delay race behind the clock tree's delay cells).
+chains 3 and 4 of R2 and E1, a zero-delay race behind the clock tree's delay cells),
+:doc:`r4_rebuild` (R4: full rebuild from the changed RTL, diodes before the ECO stage's repair).
 
 R1's figures are the sign-off command's, from extracted parasitics; its cell count and area are at
 global route and include the clock tree and the repair buffers, not the taps. R2 is R1 after the
 ECO stage (flow at 8e7ed32), signed in full with ``--record`` (runs/r2_signoff/summary.txt). R3
 starts from R1's stitched placement with the flow of 74b87c0; its sign-off figures are in its
-record. Pictures: runs/r2_layout.png, runs/r2_congestion.png, runs/r3_layout.png,
+record. R4 is built in one go from synthesis with the flow of 1ecd44b and signed in full with
+``--record`` (runs/r4_signoff/summary.txt). Pictures: runs/r4_layout.png, runs/r4_congestion.png,
+runs/r2_layout.png, runs/r2_congestion.png, runs/r3_layout.png,
 runs/r3_congestion.png (flow/image.py).
