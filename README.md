@@ -6,45 +6,44 @@ over four Doppler hypotheses, refines the estimate with a Newton loop over a two
 sends a four-beat result record per burst. Configuration and SRAM preload come over an 8-bit
 register ring. It is one flat sky130hd block with nine sky130 SRAM macros, clocked at 75 MHz.
 
-![routed layout, cells coloured by unit, clock trunk in red](runs/r3_layout.png)
+![routed layout of R4, cells coloured by unit, clock trunk in red](runs/r4_layout.png)
 
-The design is **not signed off**. Two full-size routed databases have been signed in full: R2
-(the best so far) and R3, the latest (runs/runs.rst). On R2 the sign-off command passes 25 checks,
-DRC, LVS, equivalence, crossings, gate simulation, the power grid and IR drop among them. Setup at
-the slow corner, antennas, clock-pin slew, port-register skew, slew and capacitance, and the clock
-insertion delay are open (see Status and signoff/pending). The RTL changed at 1ecd44b (ring node fix,
-multiplier stage balance), and the block is being rebuilt from it as run R4.
+The design is **not signed off**. The latest full-size database, R4, is built in one go from the
+RTL of 1ecd44b and signed in full (runs/runs.rst, runs/r4_rebuild.rst). On R4 the sign-off
+command passes 22 checks, among them equivalence, bench, coverage, mutants, gate simulation,
+crossings, routing, DRC, LVS, the power grid and IR drop. Open on R4: setup at the slow corner by
+0.083 ns, 2 antenna nets, slew and capacitance, port-register skew and clock-pin slew, and the
+clock insertion delay (see Status and signoff/pending).
 
 ## Targets
 
-Function figures are from commit c029c96 (the sign-off command's function checks) unless a row
-names a later commit. Layout and timing figures are the sign-off command's on R2 (RTL c029c96, R1
-after the ECO stage with the flow at 8e7ed32), signed in full with extracted parasitics, except
-where a row names R1 or R3 (flow at 74b87c0, runs/r3_pin_buffers.rst). Runs are listed in
-runs/runs.rst.
+Function figures are the sign-off command's at commit 1ecd44b. Layout and timing figures are the
+sign-off command's on run R4 (RTL and flow at 1ecd44b), signed in full with extracted parasitics
+(runs/r4_signoff/summary.txt, runs/signoff.csv), unless a row names another run. Runs are listed
+in runs/runs.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| function: records bit-exact against the model | every bench run passes | met at 1ecd44b on the RTL, every run (the ring run failed at c029c96 and passes with the ring node fix); netlists of 1ecd44b not yet simulated | bench |
+| function: records bit-exact against the model | every bench run passes | met: every run on the RTL and on both netlists | bench, gatesim (R4) |
 | burst time, eight full-span iterations | at most 5,000 cycles | 4,537 cycles | bench, workload |
 | iteration time | at most 600 cycles | 568 cycles | bench, workload |
-| line and branch coverage | at least 90% | 99.2% and 99.2% at 1ecd44b | function |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 at 1ecd44b (first draw) | function |
-| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | not met: -0.191 ns, 15 endpoints, TNS -0.79 ns (R1: -0.280 ns; R3: -1.41 ns) | R2 |
-| hold, every corner | slack at least 0 | met, +0.081 ns worst, both modes (R3: +0.034 ns) | R2 |
-| clock insertion to every flop and macro clock pin | at most 3.0 ns | not met: 3.243 ns at ss_100C_1v60 (mean 2.70 ns) | R1, own script |
-| port registers against the mean clock arrival | within 0.5 ns (sign-off bar) | not met: 0.509 ns, 2 of 175 registers (R3: 0.607 ns) | R2 |
-| clock-pin slew at tt_025C_1v80 | at most 150 ps (sign-off bar) | not met: 193 ps on ring_clk leaves (R3: ring_clk fixed, 153.8 ps on 41 clk pins) | R2 |
-| port budgets (5.3, 6.7, 6.0, 16 ns) | as the limits give | constrained; the sdc check passes | R1 |
-| outline | about 1.4:1 at 44% | core 3,128.0 x 2,233.1 um (1.401:1), 44.02% at the floorplan, 45.5% routed | R1 |
-| pin edges | samples and stamp west, results east, ring north, clock and scan south | held by the floorplan check | R1 |
-| routing layers | signals met1 to met5, grid met4 and met5 | 0 router violations, 0 DRC violations, LVS clean (R3: 3 shorts) | R2 |
-| slew and capacitance | 1 ns slew, Liberty capacitance | not met: 395 slew and 44 capacitance pins at ss (R3: 246 and 38) | R2 |
-| antennas | no violation | not met: 5 nets after the ECO stage (R3: 5) | R2 |
-| static IR drop | within 3% per rail | passes at 124.4 mW (R1: 0.37%, 6.7 mV) | R2 |
-| scan | full scan, 8 chains | 8 chains (7 on clk, 1 on ring_clk) shift correctly | scansim |
+| line and branch coverage | at least 90% | 99.2% and 99.2% | function |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (first draw), 30 of 30 and 18 of 20 (second) | function |
+| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | not met: -0.083 ns, 11 endpoints on the SRAM read path into u_regs, TNS -0.28 ns (R2: -0.191 ns) | R4 |
+| hold, every corner | slack at least 0 | met, +0.082 ns worst, both modes | R4 |
+| clock insertion to every flop and macro clock pin | at most 3.0 ns | not met: 3.418 ns at ss_100C_1v60, mean 2.784 ns (R1: 3.243 ns) | R4, own script |
+| port registers against the mean clock arrival | within 0.5 ns (sign-off bar) | not met: 0.610 ns, 3 of 175 registers | R4 |
+| clock-pin slew at tt_025C_1v80 | at most 150 ps (sign-off bar) | not met: 163.8 ps on 40 clk pins | R4 |
+| port budgets (5.3, 6.7, 6.0, 16 ns) | as the limits give | constrained; the sdc check passes | R4 |
+| outline | about 1.4:1 at 44% | core 3,128.0 x 2,233.1 um (1.401:1), 44.02% at the floorplan, 46% at global route | R4 |
+| pin edges | samples and stamp west, results east, ring north, clock and scan south | held by the floorplan check | R4 |
+| routing layers | signals met1 to met5, grid met4 and met5 | 0 router violations, 0 DRC violations, LVS clean | R4 |
+| slew and capacitance | 1 ns slew, Liberty capacitance | not met: 328 slew and 28 capacitance pins at ss (R2: 395 and 44) | R4 |
+| antennas | no violation | not met: 2 nets (R2: 5) | R4 |
+| static IR drop | within 3% per rail | passes at 125.6 mW | R4 |
+| scan | full scan, 8 chains | 8 chains (7 on clk, 1 on ring_clk) shift correctly on R2 and E1 | scansim |
 | control outputs after reset | never unknown | none unknown (Icarus, four-state) | xsim |
-| size | about 38,000 cells planned | 75,790 cells at synthesis (two lanes), 87,441 placed | R1 |
+| size | about 38,000 cells planned | 76,035 cells at synthesis (two lanes) | R4 |
 
 ## RTL freeze
 
@@ -72,44 +71,43 @@ The floorplan takes the frozen core of 6,800 sites by 821 rows from flow/setting
 
 Closed:
 
-- Specification (doc/plan.rst), interface (doc/interface.rst), integration notes, verification
-  plan and the design review table (doc/design_review.rst).
+- Specification (doc/plan.rst), interface (doc/interface.rst), integration notes for both
+  revisions (doc/integration.rst), verification plan and the design review table
+  (doc/design_review.rst).
 - Bit-exact reference model and the twelve generated cases; the RTL of every unit at full size,
-  frozen at c029c96.
-- The testbench passed all twelve runs at c029c96, on the RTL and on both netlists, with the
-  throughput inside its limits, and coverage and mutant scores above their bars.
-- The flow from synthesis to GDS (run R1): scan insertion and stitching, designed floorplan and
-  grid, a clock tree built by script, global and detailed route with 0 violations, fill and GDS.
-- On R2 the sign-off command, run in full with --record (runs/signoff.csv), passes equivalence,
-  RTL comparison, crossings, gate simulation, structure, placement, macros, grid, routing, DRC,
-  LVS, power and IR drop, constraints, exceptions, corners and goals.
+  frozen at c029c96 with the changes listed under RTL freeze.
+- Every bench run passes on the RTL of 1ecd44b and on R4's netlists, with the throughput inside
+  its limits, and coverage and mutant scores above their bars.
+- The flow from synthesis to GDS in one go (run R4): scan insertion and stitching, designed
+  floorplan and grid, a clock tree built by script, global and detailed route, diode rounds, the
+  ECO repair stage, fill and GDS, with 0 router violations, DRC and LVS clean.
+- The scan shift simulation passes on all eight chains of R2 and of E1 (runs/r2_scan_shift.rst).
+- Hand-off views of both revisions (`make views`, scripts/check_views.sh), built on R2 and E1.
 
 Open (each with its figure in signoff/pending):
 
-- Setup misses by 0.191 ns at ss_100C_1v60 on 15 endpoints at the solver's multipliers (R2). In
-  R3 the ECO stage's repair left clkbuf_1 buffers on long nets that its antenna rounds then loaded
-  with diodes, which gave -1.41 ns; the fix (antenna rounds before electrical repair) is not run.
-- Clock insertion delay is 3.243 ns against 3.0 ns (R1). Trunk variants were judged at global
-  route (runs/r3_clock_trials.rst); none routes and meets the limit.
-- 5 nets break the antenna rule after three diode rounds of the ECO stage (R2, R3).
-- Port registers sit 0.509 ns from the mean (R2), clock-pin slew at tt_025C_1v80 is 193 ps on
-  ring_clk leaves (R2; fixed in R3, where 41 clk pins read up to 153.8 ps).
-- Slew over 1 ns on 395 pins and capacitance on 44 (R2). R3 removes the SRAM pin classes (own
-  ties, a buffer at each far SRAM input) and reads 246 and 38.
-- R3 has 3 shorts in the solver after the ECO stage's last antenna round; R2 is LVS clean.
+- Setup misses by 0.083 ns at ss_100C_1v60 on 11 endpoints from ``u_rep``'s SRAM read data into
+  ``u_regs/acc_rdata`` (R4). These paths rest on the SRAMs' typical-only timing views.
+- Clock insertion delay is 3.418 ns against 3.0 ns (R4; R1 3.243 ns). Trunk variants were judged
+  at global route (runs/r3_clock_trials.rst); none routes and meets the limit.
+- 2 nets break the antenna rule after five diode rounds (R4).
+- Port registers sit 0.610 ns from the mean, and 40 clk pins read up to 163.8 ps of slew at
+  tt_025C_1v80 (R4).
+- Slew over 1 ns on 328 pins and capacitance on 28 (R4), worst behind repair wire buffers in
+  u_capture that the ECO stage's diode rounds loaded after its repair. A second repair round on
+  the finished database (flow/fix.tcl, `make fix`) is a trial outside the chain to the GDS.
 - The cell count is twice the plan's estimate (doc/plan.rst, Size).
 - In the base revision the converged delay is biased by up to 0.36 samples when the true delay lies
   more than about 0.55 samples above an integer (doc/plan.rst, Accuracy). The delay-rounding
   revision corrects it.
 - Mutant survivors that stand, with their arguments, are in doc/verification.rst.
 - The ECO revision (delay rounding and overflow flag) exists as RTL patches in eco/, with its
-  specification, model and cases (tests/cases/eco/), and its testbench patch (eco/tb.patch, run
-  outside the sign-off command: 11 of 12 runs pass, the ring run fails as on the base). `make eco`
+  specification, model, cases (tests/cases/eco/) and testbench patch (eco/tb.patch). `make eco`
   applies it to the routed database in two stages (flow/eco_rounding.tcl, flow/eco_overflow.tcl).
   On R2's database (run E1) they added or removed 63 and 103 instances, both stages are equivalent
-  to the patched RTL, and routing passes. The scan shift simulation passes on all eight chains of
-  R2 and of E1 (runs/r2_scan_shift.rst); the rest of the ECO sign-off (signoff/bre-eco.toml) is
-  not done yet.
+  to the patched RTL, and routing passes. Its stages on R4 and its full sign-off
+  (signoff/bre-eco.toml) are not done yet.
+- `make signoff` has not been run from a clean checkout, and release 1.0 is not tagged.
 
 ## Using the repository
 
