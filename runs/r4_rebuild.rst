@@ -67,3 +67,34 @@ What is open
 
 The ECO stage's repair and its diode rounds still interact. A second repair round on the finished
 database, from its own extraction (flow/fix.tcl, ``make fix``), is tried as run R4F.
+
+R4F: a second repair round
+--------------------------
+
+flow/fix.tcl (``make fix``) reads R4's finished database, extracts it again in a session of its
+own, removes the fill, repairs from those parasitics with every other cell locked, reroutes the
+152 changed nets, runs the diode rounds and fills again. It added 21 cells (10 repair buffers, 11
+hold buffers) and resized 27. The sign-off command on the result (``-D run=`` a folder with the
+stage's database and a GDS streamed from its DEF, not recorded):
+
+=======================================  ==================  ==================
+check                                    R4                  R4F
+=======================================  ==================  ==================
+setup, func, ss_100C_1v60                -0.083 ns, 11 ep.   -0.024 ns, 5 ep.
+setup TNS                                -0.28 ns            -0.09 ns
+antenna nets                             2                   0
+slew pins over 1 ns (ss)                 328                 174
+capacitance pins (ss)                    28                  22
+port registers from the mean             0.610 ns            0.597 ns
+clock-pin slew at tt                     163.8 ps            163.8 ps
+=======================================  ==================  ==================
+
+The round gains on every class it touches, so it belongs in the chain to the GDS. It is not there
+yet, because the ECO revision of this session was built on R4's database. Two things limit it:
+
+* The flow's own timing, from its extraction, found 53 slew and 21 capacitance misses on R4 where
+  the sign-off command finds 328 and 28, so repair never sees most of them. The worst net
+  (``u_capture/place17226/A``, 3.25 ns after the round) is one of those. The two views of slew
+  must be brought together before another round can close the class.
+* The flow's setup figure on the finished database is -0.65 ns against the sign-off command's
+  -0.083 ns, so the round repairs paths that sign-off already passes.
