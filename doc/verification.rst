@@ -257,25 +257,28 @@ case and the base revision's workload records. Against the base bench it adds:
 The interface's case of an OVERFLOW clear in the cycle that a record with OVERFLOW is written into a
 slot cannot be placed from the ports, and is not tested.
 
-Results, with ``rtl/`` at c572d3c and the two RTL patches of the ECO branch at ae3a062, bench at
-75b2975 with ``eco/tb.patch``, built and run with Verilator and the sign-off command's bench flags
-(no sign-off configuration of the ECO revision exists yet, so the sign-off command has not run it):
+Results from the sign-off command's function checks on the ECO revision
+(``signoff run signoff/bre-eco.toml --only lock,design,bench,coverage,mutants``), with ``rtl/``
+at 1ecd44b, both RTL patches and ``eco/tb.patch``:
 
 ==================  ==========================================================================
-run                 result
+check               result
 ==================  ==========================================================================
-workload            passes; burst_cycles 4,537, iteration_cycles 568, rounding_changed 1
-                    (burst 1, 0.6 samples above an integer delay), overflow_flagged 1 (burst 2,
-                    overdriven by 3 dB)
-ring                fails at its last check, the open miss of the ring node, which the patches
-                    do not touch; every earlier check passes
-other ten runs      pass, records bit for bit against the ECO revision's model
+bench               every run passes, records bit for bit against the ECO revision's model;
+                    burst_cycles 4,537, iteration_cycles 568, rounding_changed 1 (burst 1, 0.6
+                    samples above an integer delay), overflow_flagged 1 (burst 2, overdriven by
+                    3 dB)
+coverage            99.2% of lines and 99.2% of branches
+mutants             30 of 30, 19 of 20 in control (first draw); the survivor is the ring node's
+                    ``slot_mine`` term, argued above
 ==================  ==========================================================================
+
+Up to c029c96 the ring run failed here as on the base, at the ring node's read slot.
 
 The same patched bench on the base RTL fails the workload (record 1 differs from the model), the
 overflow run (no OVERFLOW on the first record) and the converge run. On a local copy of the patched
 RTL in which every STATUS write clears OVERFLOW, the workload fails the end-of-run check of
-STATUS.OVERFLOW. With that change removed every run but the ring run passes.
+STATUS.OVERFLOW.
 
 Other checks
 ------------
