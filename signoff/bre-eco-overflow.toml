@@ -3,7 +3,7 @@ synth = "$run/eco/overflow/1_synth.v"    # base RTL with both patches, synthesiz
 odb = "$run/eco/final.odb"
 gds = "$run/eco/final.gds"
 
-# The swept cells are those of the base's run R2, as the stage log prints
+# The swept cells are those of the base's run R4, as the stage log prints
 # them ("eco: removed"); a rebuilt base may sweep others.
 [frozen]
 start = "$run/eco/1_rounding.odb"
@@ -12,10 +12,12 @@ except = [
     # overflow: new flops (pass flag, burst flag, STATUS.OVERFLOW, record bit 60 of each slot)
     "u_correlator.wrapped$_SDFFE_PP0P_", "u_refine.overflow$_SDFFE_PP0P_",
     "u_regs.overflow$_DFFE_PN0P_", "u_result.slot0[214]$_DFF_P_", "u_result.slot1[214]$_DFF_P_",
-    # overflow: the old STATUS read bit and record bit 60 logic, with its placement buffers
-    "u_regs._1634_", "u_regs._1635_", "u_regs._1636_", "u_regs._1642_",
-    "u_regs.place12287", "u_regs.place12598",
+    # overflow: the old STATUS read bit and record bit 60 logic, with its placement buffer
+    "u_regs._1642_", "u_regs._1643_", "u_regs._1644_", "u_regs._1650_", "u_regs.place11660",
     "u_result._1422_", "u_result._1423_", "u_result._1424_", "u_result._1425_", "u_result._1426_",
     "u_result._1427_", "u_result._1428_", "u_result._1429_", "u_result._1433_",
+    # overflow: diodes on the swept nets
+    "ANTENNA_1356", "ANTENNA_2441", "ANTENNA_2442", "ANTENNA_2443", "ANTENNA_2444",
+    "ANTENNA_2445", "ANTENNA_2446", "ANTENNA_2447",
 ]
 reason = "the ECO revision's functional changes: new flops join existing clock leaves, and logic whose function changed is swept"
