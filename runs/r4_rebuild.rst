@@ -82,11 +82,13 @@ check                                    R4                  R4F
 =======================================  ==================  ==================
 setup, func, ss_100C_1v60                -0.083 ns, 11 ep.   -0.024 ns, 5 ep.
 setup TNS                                -0.28 ns            -0.09 ns
+hold, every corner and mode              +0.082 ns           +0.101 ns
 antenna nets                             2                   0
 slew pins over 1 ns (ss)                 328                 174
 capacitance pins (ss)                    28                  22
 port registers from the mean             0.610 ns            0.597 ns
 clock-pin slew at tt                     163.8 ps            163.8 ps
+routing, DRC, LVS, gate simulation       pass                pass
 =======================================  ==================  ==================
 
 The round gains on every class it touches, so it belongs in the chain to the GDS. It is not there

@@ -19,6 +19,8 @@ R2    c029c96       ECO, GDS   -0.191      -0.79       +0.081     0         0   
 R3    c029c96       ECO, GDS   -1.41       -3.78       +0.034     0         4 shorts   not run   736,890
 E1    d15317b       ECO, GDS   -0.187      not run     not run    not run   not run    not run   not run
 R4    1ecd44b       ECO, GDS   -0.083      -0.28       +0.082     0         0          not run   740,994
+R4F   1ecd44b       fix, GDS   -0.024      -0.09       +0.101     0         0          not run   741,340
+E2    1ecd44b       ECO 1      -4.46       -25.95      not run    0         0          not run   741,889
 ====  ============  =========  ==========  ==========  =========  ========  =========  ========  ==============
 
 Records: :doc:`p1_place_no_adder_map`, :doc:`p2_place_adder_map`, :doc:`p3_place`, :doc:`p4_place`, :doc:`p5_place`, :doc:`t1_clock_tree_trial` (T1: trial tree, insertion 4.60 ns at global route),
@@ -26,7 +28,9 @@ Records: :doc:`p1_place_no_adder_map`, :doc:`p2_place_adder_map`, :doc:`p3_place
 :doc:`r2_eco_stages` (E1: the ECO revision's two stages on R2's database, equivalent to the patched
 RTL; WNS at ss_100C_1v60 after the rounding stage), :doc:`r2_scan_shift` (the scan shift simulation's misses on
 chains 3 and 4 of R2 and E1, a zero-delay race behind the clock tree's delay cells),
-:doc:`r4_rebuild` (R4: full rebuild from the changed RTL, diodes before the ECO stage's repair).
+:doc:`r4_rebuild` (R4: full rebuild from the changed RTL, diodes before the ECO stage's repair; R4F: a second repair
+round on R4's finished database), :doc:`r4_eco_stages` (E2: the ECO stages on R4; the rounding
+stage is not equivalent, the overflow stage was stopped).
 
 R1's figures are the sign-off command's, from extracted parasitics; its cell count and area are at
 global route and include the clock tree and the repair buffers, not the taps. R2 is R1 after the

@@ -95,7 +95,9 @@ Open (each with its figure in signoff/pending):
   tt_025C_1v80 (R4).
 - Slew over 1 ns on 328 pins and capacitance on 28 (R4), worst behind repair wire buffers in
   u_capture that the ECO stage's diode rounds loaded after its repair. A second repair round on
-  the finished database (flow/fix.tcl, `make fix`) is a trial outside the chain to the GDS.
+  the finished database (flow/fix.tcl, `make fix`, run R4F) gave setup -0.024 ns on 5 endpoints,
+  0 antenna nets, 174 slew and 22 capacitance pins, with routing, DRC, LVS and gate simulation
+  passing (runs/r4f_signoff/summary.txt). It is not in the chain to the GDS yet.
 - The cell count is twice the plan's estimate (doc/plan.rst, Size).
 - In the base revision the converged delay is biased by up to 0.36 samples when the true delay lies
   more than about 0.55 samples above an integer (doc/plan.rst, Accuracy). The delay-rounding
@@ -105,8 +107,12 @@ Open (each with its figure in signoff/pending):
   specification, model, cases (tests/cases/eco/) and testbench patch (eco/tb.patch). `make eco`
   applies it to the routed database in two stages (flow/eco_rounding.tcl, flow/eco_overflow.tcl).
   On R2's database (run E1) they added or removed 63 and 103 instances, both stages are equivalent
-  to the patched RTL, and routing passes. Its stages on R4 and its full sign-off
-  (signoff/bre-eco.toml) are not done yet.
+  to the patched RTL, and routing passes. The ECO revision's function checks pass through the
+  sign-off command (every bench run, rounding_changed 1, overflow_flagged 1, coverage 99.2%,
+  mutants 30 of 30 and 19 of 20). On R4 (run E2, runs/r4_eco_stages.rst) the rounding stage is
+  not equivalent to the patched RTL (9 solver registers) and takes 330 instances against 300: the
+  flow now splits the constant net `u[8]` into one tie per load, so the patch search finds no cut
+  there. The overflow stage was stopped, and the ECO revision is not signed off.
 - `make signoff` has not been run from a clean checkout, and release 1.0 is not tagged.
 
 ## Using the repository
