@@ -190,8 +190,17 @@ $(ECO)/%/flat.json: $(ECO)/%/1_synth.v
 		$(foreach lib,$(wildcard $(ECO)/$*/kit/*.lib),read_liberty -lib $(lib);) \
 		read_verilog $<; hierarchy -top bre; setattr -mod -unset keep_hierarchy *; flatten; write_json $@"
 
+# The base revision's netlist names the tie nets that repair split off a
+# constant net, so that the patch search can cut at them.
+$(FLOW_RUN)/1_synth.v: $(FLOW_RUN)/1_synth.odb
+
+$(FLOW_RUN)/base_flat.json: $(FLOW_RUN)/1_synth.v
+	yosys -q -p "read_liberty -lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib; \
+		$(foreach lib,$(wildcard $(FLOW_RUN)/kit/*.lib),read_liberty -lib $(lib);) \
+		read_verilog $<; hierarchy -top bre; setattr -mod -unset keep_hierarchy *; flatten; write_json $@"
+
 define eco_stage
-$(ECO)/hash/$(2): flow/eco_$(1).tcl flow/eco_stage.tcl flow/eco_patch.py $(FLOW_RUN)/$(3).odb $(ECO)/$(1)/flat.json $(COMMON) FORCE
+$(ECO)/hash/$(2): flow/eco_$(1).tcl flow/eco_stage.tcl flow/eco_patch.py $(FLOW_RUN)/$(3).odb $(ECO)/$(1)/flat.json $(FLOW_RUN)/base_flat.json $(COMMON) FORCE
 	$$(inputs_hash)
 
 $(ECO)/$(2).odb: $(ECO)/hash/$(2)

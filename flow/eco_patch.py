@@ -199,6 +199,29 @@ def read_synthesis(path):
     return netlist
 
 
+def name_split_ties(database, base):
+    """A constant net that the flow split into one tie a load keeps no name in
+    the database. Each tie net takes the name that its loads' pins have in the
+    base revision's synthesized netlist, so that the search can cut there."""
+    base_pins = {}
+    for name, master, pins, directions, *rest in base.cells:
+        for pin, net in pins.items():
+            if directions[pin] == "input" and base.names.get(net):
+                base_pins[(normal(name), pin)] = base.names[net]
+    renamed = 0
+    for net, driver in list(database.driver.items()):
+        if driver[0] == "port" or "__conb_" not in database.cells[driver[0]][1]:
+            continue
+        if public(database.names[net][0]):
+            continue
+        names = {tuple(base_pins.get((normal(database.cells[cell][0]), pin), ())) for cell, pin in database.loads[net]}
+        names.discard(())
+        if len(names) == 1:
+            database.names[net] = list(names.pop())
+            renamed += 1
+    return renamed
+
+
 # SIMULATION
 
 def sources(netlist, library):
@@ -663,12 +686,15 @@ def main():
     parser.add_argument("--stage", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--ignore", action="append", default=[], help="name pattern, * as wildcard")
+    parser.add_argument("--base", help="the base revision's synthesized netlist, flat JSON")
     args = parser.parse_args()
 
     IGNORE.extend(re.escape(pattern).replace("\\*", ".*") for pattern in args.ignore)
     library = Library(args.liberty)
     database = read_database(args.database)
     synthesis = read_synthesis(args.synthesis)
+    if args.base:
+        print(f"eco_patch: {name_split_ties(database, read_synthesis(args.base))} tie nets named from the base netlist")
     patch = Patch(args, library, database, synthesis)
     report = patch.run()
     with open(args.out, "w") as out:

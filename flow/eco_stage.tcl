@@ -39,7 +39,8 @@ close $out
 set patch_file $eco_dir/${eco_stage}.patch
 puts [exec python3 flow/eco_patch.py --stage $eco_stage \
     --liberty $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib \
-    --database $dump --synthesis $eco_netlist --out $patch_file --ignore scan_out*]
+    --database $dump --synthesis $eco_netlist --out $patch_file --ignore scan_out* \
+    --base $::env(FLOW_RUN)/base_flat.json]
 
 # STATE BEFORE THE PATCH
 proc signature {inst} {

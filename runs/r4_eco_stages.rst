@@ -49,7 +49,15 @@ equivalent. Its sign-off was not run.
 What follows
 ------------
 
-The patch search needs a cut at a constant net that the flow has split into ties. Either the
-repair keeps the original name on the split nets (for example ``u[8]`` with a suffix per tie) and
-the search takes them as one net, or the search matches tie-driven pins of the database to the
-named net they were split from. The stages then run again on the base's final database.
+flow/eco_patch.py now takes the base revision's synthesized netlist (``--base``, written flat by
+the flow as ``base_flat.json``) and gives every tie net of the database the name that its loads'
+pins have there. Run alone on the rounding stage's database dump of E2 it names 2,808 tie nets,
+cuts at the eleven ties that were ``u[8]`` and at ``u[8]``'s other reader, and adds 60 cells
+without touching the solver::
+
+    eco_patch: 2808 tie nets named from the base netlist
+    eco_patch: round 0: 12 named nets differ, 12 cut, 0 registers merged
+    eco_patch: 60 cells added, 25 endpoints
+
+The stages have not been run again with it, so the ECO revision on R4 has no equivalent database
+yet.
