@@ -59,5 +59,23 @@ without touching the solver::
     eco_patch: round 0: 12 named nets differ, 12 cut, 0 registers merged
     eco_patch: 60 cells added, 25 endpoints
 
-The stages have not been run again with it, so the ECO revision on R4 has no equivalent database
-yet.
+E3: the rounding stage again, with the tie names (2548df5)
+----------------------------------------------------------
+
+The stage added 60 cells and swept 24 (the old k and word offset logic and the twelve ties that
+drove ``u[8]``), 84 instances against the limit of 300. It routed with 0 violations and two diode
+rounds (6 nets, then 1, then 0). The sign-off command on it (``-D eco=rounding``, part of the
+checks, runs/e3_signoff/summary_rounding.txt):
+
+=======================================  ==================  ==================
+check                                    E2                  E3
+=======================================  ==================  ==================
+instances added, removed and moved       330                 84
+equivalence to the patched RTL           fails: 9 registers  pass
+frozen                                   pass                pass
+antenna nets                             2                   0
+setup, ss_100C_1v60                      -4.46 ns            -0.084 ns, 13 ep. (base R4: -0.083)
+=======================================  ==================  ==================
+
+The overflow stage on E3's database and the ECO revision's full sign-off were not finished in this
+session.

@@ -21,6 +21,7 @@ E1    d15317b       ECO, GDS   -0.187      not run     not run    not run   not 
 R4    1ecd44b       ECO, GDS   -0.083      -0.28       +0.082     0         0          not run   740,994
 R4F   1ecd44b       fix, GDS   -0.024      -0.09       +0.101     0         0          not run   741,340
 E2    1ecd44b       ECO 1      -4.46       -25.95      not run    0         0          not run   741,889
+E3    1ecd44b       ECO 1      -0.084      -0.29       not run    0         not run    not run   not run
 ====  ============  =========  ==========  ==========  =========  ========  =========  ========  ==============
 
 Records: :doc:`p1_place_no_adder_map`, :doc:`p2_place_adder_map`, :doc:`p3_place`, :doc:`p4_place`, :doc:`p5_place`, :doc:`t1_clock_tree_trial` (T1: trial tree, insertion 4.60 ns at global route),

@@ -112,7 +112,10 @@ Open (each with its figure in signoff/pending):
   mutants 30 of 30 and 19 of 20). On R4 (run E2, runs/r4_eco_stages.rst) the rounding stage is
   not equivalent to the patched RTL (9 solver registers) and takes 330 instances against 300: the
   flow now splits the constant net `u[8]` into one tie per load, so the patch search finds no cut
-  there. The overflow stage was stopped, and the ECO revision is not signed off.
+  there. The patch search now names tie nets from the base netlist, and the rounding stage run
+  again on R4 (run E3) is equivalent to the patched RTL, takes 84 instances, leaves no antenna net
+  and reads -0.084 ns of setup. The overflow stage on it, the ECO revision's full sign-off and its
+  views are not done, and the ECO revision is not signed off.
 - `make signoff` has not been run from a clean checkout, and release 1.0 is not tagged.
 
 ## Using the repository
