@@ -113,22 +113,25 @@ $(FLOW_RUN)/14_droute_slow.spef: $(FLOW_RUN)/hash/extract
 	$(OPENROAD) flow/extract.tcl > $(FLOW_RUN)/logs/extract.log 2>&1 || (tail -20 $(FLOW_RUN)/logs/extract.log; false)
 
 $(eval $(call stage,14_droute,eco,15_eco,$(FLOW_RUN)/14_droute_slow.spef))
-$(eval $(call stage,15_eco,finish,final))
+$(eval $(call stage,15_eco,finish,15_finish))
 
 # SECOND REPAIR ROUND
-# A trial stage on the finished database (make fix), outside the chain to the
-# GDS until a run shows what it gains.
+# The finished database is extracted again with the sign-off RC and repaired
+# once more, so that the repair sees the ECO stage's own reroutes and diodes:
+# in run R4 those left wire repeaters driving up to 438 fF with 3.6 ns of
+# slew, and the round took slew misses from 328 to 174 pins, setup at ss from
+# -0.083 to -0.024 ns and antenna nets from 2 to 0 (run R4F).
 SECTIONS_fix = REPAIR ROUTING ROUTER ANTENNAS FILL
-$(FLOW_RUN)/hash/fix_extract: flow/fix_extract.tcl $(FLOW_RUN)/final.odb FORCE
+$(FLOW_RUN)/hash/fix_extract: flow/fix_extract.tcl $(FLOW_RUN)/15_finish.odb FORCE
 	$(inputs_hash)
 
-$(FLOW_RUN)/final_slow.spef: $(FLOW_RUN)/hash/fix_extract
+$(FLOW_RUN)/15_finish_slow.spef: $(FLOW_RUN)/hash/fix_extract
 	$(OPENROAD) flow/fix_extract.tcl > $(FLOW_RUN)/logs/fix_extract.log 2>&1 || (tail -20 $(FLOW_RUN)/logs/fix_extract.log; false)
 
-$(eval $(call stage,final,fix,16_fix,$(FLOW_RUN)/final_slow.spef))
+$(eval $(call stage,15_finish,fix,final,$(FLOW_RUN)/15_finish_slow.spef))
 
 .PHONY: fix
-fix: $(FLOW_RUN)/16_fix.odb
+fix: $(FLOW_RUN)/final.odb
 
 route: $(FLOW_RUN)/final.odb
 gds: $(FLOW_RUN)/final.gds

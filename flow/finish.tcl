@@ -11,6 +11,6 @@ check_placement -verbose
 # OUTPUTS
 # The database and DEF are written before any extraction, which would drop the
 # router's patches.
-save_stage final
-write_def $run_dir/final.def
-write_verilog $run_dir/final.v
+save_stage 15_finish
+write_def $run_dir/15_finish.def
+write_verilog $run_dir/15_finish.v

@@ -1,6 +1,6 @@
 source flow/open.tcl
 source flow/route_procs.tcl
-open_stage final
+open_stage 15_finish
 
 # Master, location and pin connections of every instance, to find the cells
 # that a repair added, moved, resized or rewired.
@@ -51,7 +51,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 # EXTRACTED TIMING
-foreach scene {slow fast} { read_spef -corner $scene $run_dir/final_$scene.spef }
+foreach scene {slow fast} { read_spef -corner $scene $run_dir/15_finish_$scene.spef }
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout
@@ -97,6 +97,6 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-save_stage 16_fix
-write_def $run_dir/16_fix.def
-write_verilog $run_dir/16_fix.v
+save_stage final
+write_def $run_dir/final.def
+write_verilog $run_dir/final.v

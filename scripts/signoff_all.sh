@@ -3,58 +3,91 @@
 # runs the sign-off command on each, then the project's own checks and the
 # hand-off views of both. One line per check, a closing count, and exit 1 if
 # any check failed.
+#
+# Checks that need nothing of each other run side by side within the
+# machine's 15 cores, each with its thread count pinned:
+#   1. the base to GDS (OpenROAD at 4 threads, the router at 8);
+#   2. the base's sign-off (6 cores) and own checks beside the ECO stages;
+#   3. the two ECO sign-offs (5 cores each) beside the ECO revision's own
+#      checks and the views.
+# A check whose inputs failed to build fails in turn, with its own log.
 set -u
 cd "$(dirname "$0")/.."
 
 run=${FLOW_RUN:-build/flow}
-passed=0
-failed=0
-mkdir -p build/signoff_all
+out=build/signoff_all
+rm -rf "$out"
+mkdir -p "$out"
+order=()
 
 run_check() {
   local name=$1
   shift
-  local log=build/signoff_all/$name.log
+  local log=$out/$name.log
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
+    echo "PASS  $name ($((SECONDS - start)) s)" > "$out/$name.status"
   else
-    failed=$((failed + 1))
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -15 "$log" | sed 's/^/    /'
+    {
+      echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+      tail -15 "$log" | sed 's/^/    /'
+    } > "$out/$name.status"
   fi
-  grep -E "^SIGNOFF|^figures:|^core |^limit |^ss_|^tt_|^ff_" "$log" | sed 's/^/    /' || true
+  grep -E "^SIGNOFF|^figures:|^core |^limit |^ss_|^tt_|^ff_" "$log" | sed 's/^/    /' >> "$out/$name.status" || true
+  cat "$out/$name.status"
+}
+
+# Starts a check in the background; its verdict is read at the end.
+start_check() {
+  order+=("$1")
+  run_check "$@" &
 }
 
 # BASE REVISION
-# Synthesis to GDS, then every group, mode and corner of the sign-off command.
+order+=(gds)
 run_check gds make -f flow/Makefile gds FLOW_RUN=$run
-run_check signoff signoff run signoff/bre.toml -D run=$run --out build/signoff_all/bre
 
-# ECO REVISION
-# Both stages on the base's routed database. Each stage is judged against the
-# database it started from, the overflow stage by default. The ECO bench in
+# ECO STAGES, BASE SIGN-OFF AND OWN CHECKS
+# Both ECO stages on the base's routed database; the ECO bench in
 # build/eco/tb is named by eco/design.json, so it is patched in first.
-run_check eco make eco FLOW_RUN=$run
+start_check signoff signoff run signoff/bre.toml -j 6 -D run=$run --out $out/bre
+start_check floorplan make -f flow/Makefile check FLOW_RUN=$run
+start_check scansim scripts/scansim.sh $run/final.odb
+start_check xsim scripts/xsim.sh
+start_check insertion make -f flow/Makefile insertion FLOW_RUN=$run
+order+=(eco-tb eco)
 run_check eco-tb make eco-tb
-run_check signoff-rounding signoff run signoff/bre-eco.toml -D run=$run -D eco=rounding --out build/signoff_all/bre-eco-rounding
-run_check signoff-overflow signoff run signoff/bre-eco.toml -D run=$run --out build/signoff_all/bre-eco-overflow
+run_check eco make eco FLOW_RUN=$run
 
-# OWN CHECKS
-# Floorplan, utilization and scan targets on the placed database, scan shift
-# of each revision against its own chain record, four-state simulation, and
-# the clock insertion delay of each final database.
-run_check floorplan make -f flow/Makefile check FLOW_RUN=$run
-run_check scansim scripts/scansim.sh $run/final.odb
-run_check eco-scansim make eco-scansim FLOW_RUN=$run
-run_check xsim scripts/xsim.sh
-run_check insertion make -f flow/Makefile insertion FLOW_RUN=$run
-run_check eco-insertion env STAGE=eco/final make -f flow/Makefile insertion FLOW_RUN=$run
-
-# HAND-OFF VIEWS
+# ECO SIGN-OFF, ECO OWN CHECKS AND VIEWS
+# Each stage is judged against the database it started from, the overflow
+# stage by default.
+start_check signoff-rounding signoff run signoff/bre-eco.toml -j 5 -D run=$run -D eco=rounding --out $out/bre-eco-rounding
+start_check signoff-overflow signoff run signoff/bre-eco.toml -j 5 -D run=$run --out $out/bre-eco-overflow
+start_check eco-scansim make eco-scansim FLOW_RUN=$run
+start_check eco-insertion env STAGE=eco/final make -f flow/Makefile insertion FLOW_RUN=$run
+start_check eco-slack make eco-slack FLOW_RUN=$run
+order+=(views views-content)
 run_check views make -f flow/Makefile views FLOW_RUN=$run
 run_check views-content scripts/check_views.sh $run/views/base $run/views/eco
+wait
 
+# VERDICT
+# Every check in the order started; one without a verdict failed.
+passed=0
+failed=0
+echo "=== summary ==="
+for name in "${order[@]}"; do
+  if [ ! -f "$out/$name.status" ]; then
+    echo "FAIL  $name (no verdict)"
+    failed=$((failed + 1))
+  elif head -1 "$out/$name.status" | grep -q '^PASS'; then
+    head -1 "$out/$name.status"
+    passed=$((passed + 1))
+  else
+    head -1 "$out/$name.status"
+    failed=$((failed + 1))
+  fi
+done
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
