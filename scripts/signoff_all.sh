@@ -44,8 +44,11 @@ start_check() {
 }
 
 # BASE REVISION
+# The placed database, which the floorplan check reads, is a copy that the
+# chain to the GDS does not make. It is made here, before any check runs
+# beside the ECO stages' make on the same run folder.
 order+=(gds)
-run_check gds make -f flow/Makefile gds FLOW_RUN=$run
+run_check gds make -f flow/Makefile gds place FLOW_RUN=$run
 
 # ECO STAGES, BASE SIGN-OFF AND OWN CHECKS
 # Both ECO stages on the base's routed database; the ECO bench in
