@@ -6,7 +6,9 @@ The ECO stage (flow/eco_stage.tcl) prints each new flop as
 Those are the instances that the stage may add to a clock leaf or remove;
 every other instance of the database it started from stays frozen. The
 output is the TOML array for signoff/bre-eco-STAGE.toml, grouped as new
-flops, swept logic and swept diodes.
+flops, swept logic and swept diodes. The database divides hierarchy with
+'/' and escapes brackets, the sign-off command's names divide with '.'
+and escape nothing, so each '/' becomes '.' and each backslash goes.
 
 usage: scripts/eco_except.py STAGE_LOG
 """
@@ -22,10 +24,10 @@ def main():
         for line in log:
             match = re.match(r"eco: (\S+) clocked by ", line)
             if match:
-                flops.append(match.group(1))
+                flops.append(match.group(1).replace("/", ".").replace("\\", ""))
             match = re.match(r"eco: removed (\S+)$", line.rstrip())
             if match:
-                removed.append(match.group(1))
+                removed.append(match.group(1).replace("/", ".").replace("\\", ""))
     if not flops and not removed:
         sys.exit(f"{sys.argv[1]}: no new flop and no swept cell found")
     diodes = [name for name in removed if name.startswith("ANTENNA")]
