@@ -65,32 +65,36 @@ Clocks and resets
 * ``scan_en`` and ``test_mode`` must be 0 in functional mode. In scan shift both are 1, both clocks
   run at 40 ns and the resets are held inactive.
 
-The figures below are from run R2 (base) and run E1 (both ECO stages on R2's database), read from
-views written by ``make views`` with the scripts of db97976 and from ``make insertion``. A rebuilt
-run replaces a column.
+The figures below are from run R5 (base) and run E4 (both ECO stages on R5's database), the
+``make signoff`` run from a clean checkout at 1c8a2f6 (runs/r5_rebuild.rst,
+runs/r5_eco_stages.rst): views written by ``make views`` with one corner loaded in each session,
+and ``make insertion``. A rebuilt run replaces a column.
 
 Clock tree arcs of the Liberty views (rise, ns, no derate):
 
 ==============  ===========  ===========  ===========  ===========
-corner          clk R2       clk E1       ring_clk R2  ring_clk E1
+corner          clk R5       clk E4       ring_clk R5  ring_clk E4
 ==============  ===========  ===========  ===========  ===========
-ss_100C_1v60    0.950-2.901  0.950-2.900  0.813-0.988  0.813-0.988
-tt_025C_1v80    0.542-1.622  0.542-1.622  0.460-0.572  0.461-0.573
-ff_n40C_1v95    0.363-1.045  0.363-1.044  0.314-0.398  0.314-0.398
+ss_100C_1v60    0.953-2.955  0.953-2.957  0.933-1.035  0.933-1.035
+tt_025C_1v80    0.546-1.649  0.546-1.649  0.534-0.590  0.534-0.590
+ff_n40C_1v95    0.367-1.064  0.367-1.064  0.367-0.402  0.367-0.402
 ==============  ===========  ===========  ===========  ===========
 
-Insertion delay of ``clk`` with the sign-off derates (``make insertion``, ns):
+Insertion delay of ``clk`` with the sign-off derates and the kit's calibre-derived RC
+(``make insertion``, ns):
 
 ==============  ==========  ==========  ==========  ==========
-corner          mean R2     max R2      mean E1     max E1
+corner          mean R5     max R5      mean E4     max E4
 ==============  ==========  ==========  ==========  ==========
-ss_100C_1v60    2.710       3.297       2.712       3.297
-tt_025C_1v80    1.511       1.851       1.513       1.851
-ff_n40C_1v95    0.988       1.196       0.989       1.195
+ss_100C_1v60    2.780       3.408       2.782       3.410
+tt_025C_1v80    1.551       1.906       1.552       1.907
+ff_n40C_1v95    1.014       1.239       1.014       1.239
 ==============  ==========  ==========  ==========  ==========
 
-The 3.0 ns limit is missed at ss_100C_1v60 on 823 (R2) and 883 (E1) clock pins, and port registers
-sit up to 0.532 ns (R2) and 0.535 ns (E1) from the mean. Both stand as open items.
+The 3.0 ns limit is missed at ss_100C_1v60 on about 1,100 clock pins in both revisions, and port
+registers sit up to 0.597 ns from the mean by the sign-off command's count (0.625 ns by the
+insertion script's mean over flop pins). Both stand as open items. An integrator who balances
+the neighbours' trees to the block should take the ss figures above, not 3.0 ns.
 
 Port budgets
 ------------
@@ -99,19 +103,19 @@ Budgets count from the mean clock arrival at the block's registers. The neighbou
 capture through trees of 3.0 ns at ss_100C_1v60, 1.74 ns at tt_025C_1v80 and 1.20 ns at
 ff_n40C_1v95. The lag is the neighbours' tree less the block's mean arrival, never below zero. It
 is added to each input budget, and each output minimum delay is its negative. ``bre_func.sdc``
-holds the resolved figures at ss_100C_1v60 with a reference register near the mean (R2:
-``u_bank_ctrl/context_settings[1][104]`` and ``u_ring_node/frame_data[26]``; E1:
-``u_coarse/u_peak/square_carry_q[18]`` and ``u_ring_node/frame_data[30]``).
+holds the resolved figures at ss_100C_1v60 with a reference register near the mean (R5:
+``u_correlator/g_replica[2].u_mult_im/pair_0_q[45]`` and ``u_ring_node/tail[16]``; E4:
+``u_solver/w1_re_short[23]`` and ``u_ring_node/tail[16]``).
 
 ==================  ==============  ========================  ========================
-ports               budget          R2 written (ns)           E1 written (ns)
+ports               budget          R5 written (ns)           E4 written (ns)
 ==================  ==============  ========================  ========================
-s_axis_*            5.3 in          5.7175                    5.7149
-stamp               6.7 in          7.1175                    7.1149
-m_axis_tready       6.0 in          6.4175                    6.4149
-m_axis_* outputs    6.0 out         max 6.0, min -0.4175      max 6.0, min -0.4149
-ring_in_*           16 in           17.7771                   17.7770
-ring_out_*          16 out          max 16.0, min -1.7771     max 16.0, min -1.7770
+s_axis_*            5.3 in          5.6502                    5.6488
+stamp               6.7 in          7.0502                    7.0488
+m_axis_tready       6.0 in          6.3502                    6.3488
+m_axis_* outputs    6.0 out         max 6.0, min -0.3502      max 6.0, min -0.3488
+ring_in_*           16 in           17.7280                   17.7280
+ring_out_*          16 out          max 16.0, min -1.7280     max 16.0, min -1.7280
 scan_in, scan_out   40% of period   5.333 func, 16.0 shift    5.333 func, 16.0 shift
 ==================  ==============  ========================  ========================
 
@@ -123,21 +127,22 @@ the nearest ``clk`` chain. The lengths are the stitch log's (``logs/9_stitch.log
 record's (``eco/logs/chains.log``).
 
 =====  ========  ========  ========  ==============================================================
-chain  clock     R2        E1        flops added by the ECO
+chain  clock     R5        E4        flops added by the ECO
 =====  ========  ========  ========  ==============================================================
-0      clk       850       850
-1      clk       828       828
-2      clk       834       834
-3      clk       834       834
-4      clk       867       869       ``u_correlator/wrapped``, ``u_regs/overflow``
-5      clk       826       830       ``u_delay_split/k[8]``, ``u_refine/overflow``,
+0      clk       857       857
+1      clk       835       835
+2      clk       838       838
+3      clk       863       864       ``u_regs/overflow``
+4      clk       855       856       ``u_correlator/wrapped``
+5      clk       833       837       ``u_delay_split/k[8]``, ``u_refine/overflow``,
                                      ``u_result/slot0[214]``, ``u_result/slot1[214]``
-6      clk       824       824
-7      ring_clk  255       255
+6      clk       830       830
+7      ring_clk  264       264
 =====  ========  ========  ========  ==============================================================
 
-The scan shift simulation (``make scansim``, ``make eco-scansim``) passes on all eight chains of
-both revisions with these lengths (runs/r2_scan_shift.rst).
+The scan shift
+simulation (``make scansim``, ``make eco-scansim``) passes on all eight chains of both revisions
+with these lengths (run R5, build/signoff_all/scansim.log and eco-scansim.log).
 
 Power
 -----

@@ -22,6 +22,8 @@ R4    1ecd44b       ECO, GDS   -0.083      -0.28       +0.082     0         0   
 R4F   1ecd44b       fix, GDS   -0.024      -0.09       +0.101     0         0          not run   741,340
 E2    1ecd44b       ECO 1      -4.46       -25.95      not run    0         0          not run   741,889
 E3    1ecd44b       ECO 1      -0.084      -0.29       not run    0         not run    not run   not run
+R5    1ecd44b       fix, GDS   -0.024      -0.09       +0.101     0         0          not run   741,340
+E4    1ecd44b       ECO, GDS   @@E4WNS@@
 ====  ============  =========  ==========  ==========  =========  ========  =========  ========  ==============
 
 Records: :doc:`p1_place_no_adder_map`, :doc:`p2_place_adder_map`, :doc:`p3_place`, :doc:`p4_place`, :doc:`p5_place`, :doc:`t1_clock_tree_trial` (T1: trial tree, insertion 4.60 ns at global route),
@@ -31,13 +33,18 @@ RTL; WNS at ss_100C_1v60 after the rounding stage), :doc:`r2_scan_shift` (the sc
 chains 3 and 4 of R2 and E1, a zero-delay race behind the clock tree's delay cells),
 :doc:`r4_rebuild` (R4: full rebuild from the changed RTL, diodes before the ECO stage's repair; R4F: a second repair
 round on R4's finished database), :doc:`r4_eco_stages` (E2: the ECO stages on R4; the rounding
-stage is not equivalent, the overflow stage was stopped).
+stage is not equivalent, the overflow stage was stopped), :doc:`r5_rebuild` (R5: the first
+``make signoff`` from a clean checkout, with the second repair round in the chain),
+:doc:`r5_clock_trials` (tree variants on R5's placement at global route), :doc:`r5_eco_stages`
+(E4: both ECO stages on R5 and the ECO revision's sign-off).
 
 R1's figures are the sign-off command's, from extracted parasitics; its cell count and area are at
 global route and include the clock tree and the repair buffers, not the taps. R2 is R1 after the
 ECO stage (flow at 8e7ed32), signed in full with ``--record`` (runs/r2_signoff/summary.txt). R3
 starts from R1's stitched placement with the flow of 74b87c0; its sign-off figures are in its
 record. R4 is built in one go from synthesis with the flow of 1ecd44b and signed in full with
-``--record`` (runs/r4_signoff/summary.txt). Pictures: runs/r4_layout.png, runs/r4_congestion.png,
+``--record`` (runs/r4_signoff/summary.txt). R5 is built and signed by ``make signoff`` from a
+clean checkout of 1c8a2f6 and signed again with ``--record`` (runs/r5_signoff/summary.txt,
+runs/signoff.csv). Pictures: runs/r5_layout.png, runs/r5_congestion.png, runs/r4_layout.png, runs/r4_congestion.png,
 runs/r2_layout.png, runs/r2_congestion.png, runs/r3_layout.png,
 runs/r3_congestion.png (flow/image.py).

@@ -6,7 +6,9 @@ The ECO stage (flow/eco_stage.tcl) prints each new flop as
 Those are the instances that the stage may add to a clock leaf or remove;
 every other instance of the database it started from stays frozen. The
 output is the TOML array for signoff/bre-eco-STAGE.toml, grouped as new
-flops, swept logic and swept diodes. The database divides hierarchy with
+flops and swept logic. Swept antenna diodes are left out: the sign-off
+command's frozen check does not count diodes, and names each listed diode as
+an except entry that matches no change (run R5, overflow stage). The database divides hierarchy with
 '/' and escapes brackets, the sign-off command's names divide with '.'
 and escape nothing, so each '/' becomes '.' and each backslash goes.
 
@@ -30,12 +32,10 @@ def main():
                 removed.append(match.group(1).replace("/", ".").replace("\\", ""))
     if not flops and not removed:
         sys.exit(f"{sys.argv[1]}: no new flop and no swept cell found")
-    diodes = [name for name in removed if name.startswith("ANTENNA")]
     logic = [name for name in removed if not name.startswith("ANTENNA")]
     print("except = [")
     for title, names in (("new flops on existing clock leaves", flops),
-                         ("swept logic whose function changed", logic),
-                         ("diodes on the swept nets", diodes)):
+                         ("swept logic whose function changed", logic)):
         if not names:
             continue
         print(f"    # {title}")

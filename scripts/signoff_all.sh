@@ -8,8 +8,8 @@
 # machine's 15 cores, each with its thread count pinned:
 #   1. the base to GDS (OpenROAD at 4 threads, the router at 8);
 #   2. the base's sign-off (6 cores) and own checks beside the ECO stages;
-#   3. the two ECO sign-offs (5 cores each) beside the ECO revision's own
-#      checks and the views.
+#   3. the two ECO sign-offs (6 cores, one after the other) beside the ECO
+#      revision's own checks and the views.
 # A check whose inputs failed to build fails in turn, with its own log.
 set -u
 cd "$(dirname "$0")/.."
@@ -63,10 +63,24 @@ run_check eco-tb make eco-tb
 run_check eco make eco FLOW_RUN=$run
 
 # ECO SIGN-OFF, ECO OWN CHECKS AND VIEWS
-# Each stage is judged against the database it started from, the overflow
-# stage by default.
-start_check signoff-rounding signoff run signoff/bre-eco.toml -j 5 -D run=$run -D eco=rounding --out $out/bre-eco-rounding
-start_check signoff-overflow signoff run signoff/bre-eco.toml -j 5 -D run=$run --out $out/bre-eco-overflow
+# Each stage is judged against the database it started from. The overflow
+# stage's database is the ECO revision, signed in full. The rounding stage's
+# database is an intermediate that no model revision describes and that
+# streams no GDS of its own, so its run leaves out the checks on the netlist's
+# function against the ECO revision's RTL and model (rtl, gatesim, and power
+# and ir, which simulate the workload), the GDS checks (drc, lvs) and mutants
+# on the RTL, all of which the overflow run makes on the ECO revision. The
+# stage's own netlist is proved against the rounding RTL by equiv. The two runs go one after the other: side by
+# side with the views they ran out of memory in run R5.
+rounding_checks=lock,design,size,structure,equiv,frozen,bench,coverage,crossings,antenna,placement
+rounding_checks=$rounding_checks,electrical,parasitics,corners,slack,grid,constrained,clocks
+rounding_checks=$rounding_checks,exceptions,sdc,routing,macros,goals
+order+=(signoff-overflow signoff-rounding)
+(
+  run_check signoff-overflow signoff run signoff/bre-eco.toml -j 6 -D run=$run --out $out/bre-eco-overflow
+  run_check signoff-rounding signoff run signoff/bre-eco.toml -j 6 -D run=$run -D eco=rounding \
+    --only $rounding_checks --out $out/bre-eco-rounding
+) &
 start_check eco-scansim make eco-scansim FLOW_RUN=$run
 start_check eco-insertion env STAGE=eco/final make -f flow/Makefile insertion FLOW_RUN=$run
 start_check eco-slack make eco-slack FLOW_RUN=$run

@@ -3,8 +3,9 @@ synth = "$run/eco/overflow/1_synth.v"    # base RTL with both patches, synthesiz
 odb = "$run/eco/final.odb"
 gds = "$run/eco/final.gds"
 
-# The swept cells are those of the base's run R4, as the stage log prints
-# them ("eco: removed"); a rebuilt base may sweep others.
+# The new flops and swept cells are those that the stage log prints ("eco: X
+# clocked by", "eco: removed") on runs R4 and R5, which agree; a base built
+# otherwise may sweep others. scripts/eco_except.py prints the list from a log.
 [frozen]
 start = "$run/eco/1_rounding.odb"
 keep = ["ports", "pins", "outline", "placement", "clock_tree"]
@@ -16,8 +17,5 @@ except = [
     "u_regs._1642_", "u_regs._1643_", "u_regs._1644_", "u_regs._1650_", "u_regs.place11660",
     "u_result._1422_", "u_result._1423_", "u_result._1424_", "u_result._1425_", "u_result._1426_",
     "u_result._1427_", "u_result._1428_", "u_result._1429_", "u_result._1433_",
-    # overflow: diodes on the swept nets
-    "ANTENNA_1356", "ANTENNA_2441", "ANTENNA_2442", "ANTENNA_2443", "ANTENNA_2444",
-    "ANTENNA_2445", "ANTENNA_2446", "ANTENNA_2447",
 ]
 reason = "the ECO revision's functional changes: new flops join existing clock leaves, and logic whose function changed is swept"

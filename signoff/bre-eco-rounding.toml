@@ -3,8 +3,9 @@ synth = "$run/eco/rounding/1_synth.v"    # base RTL with the rounding patch, syn
 odb = "$run/eco/1_rounding.odb"
 gds = "$run/eco/final.gds"
 
-# The swept cells are those of the base's run R4, as the stage log prints
-# them ("eco: removed"); a rebuilt base may sweep others.
+# The new flops and swept cells are those that the stage log prints ("eco: X
+# clocked by", "eco: removed") on runs R4 and R5, which agree; a base built
+# otherwise may sweep others. scripts/eco_except.py prints the list from a log.
 [frozen]
 start = "$run/final.odb"
 keep = ["ports", "pins", "outline", "placement", "clock_tree"]

@@ -4,46 +4,53 @@
 bursts of 1,024 complex samples on an AXI4-Stream, finds each preamble by a 128-point FFT correlation
 over four Doppler hypotheses, refines the estimate with a Newton loop over a two-lane correlator, and
 sends a four-beat result record per burst. Configuration and SRAM preload come over an 8-bit
-register ring. It is one flat sky130hd block with nine sky130 SRAM macros, clocked at 75 MHz.
+register ring. It is one flat sky130hd block with nine sky130 SRAM macros, clocked at 75 MHz. It is
+delivered in two revisions: the base, and an ECO revision (delay rounding and an accumulator
+overflow flag) made by two scripted stages on the base's routed database.
 
-![routed layout of R4, cells coloured by unit, clock trunk in red](runs/r4_layout.png)
+![routed layout of R5, cells coloured by unit, clock trunk in red](runs/r5_layout.png)
 
-The design is **not signed off**. The latest full-size database, R4, is built in one go from the
-RTL of 1ecd44b and signed in full (runs/runs.rst, runs/r4_rebuild.rst). On R4 the sign-off
-command passes 22 checks, among them equivalence, bench, coverage, mutants, gate simulation,
-crossings, routing, DRC, LVS, the power grid and IR drop. Open on R4: setup at the slow corner by
-0.083 ns, 2 antenna nets, slew and capacitance, port-register skew and clock-pin slew, and the
-clock insertion delay (see Status and signoff/pending).
+Neither revision is **signed off**, and release 1.0 is not made. The figures below come from run
+R5, the first `make signoff` from a clean checkout (commit 1c8a2f6, in one go: the base to GDS,
+the ECO revision on it, both sign-offs, the own checks and the views; runs/r5_rebuild.rst), and
+from run E4, the ECO stages inside it (runs/r5_eco_stages.rst). On the base the sign-off command
+passes 26 checks, among them equivalence, bench, coverage, mutants, gate simulation, crossings,
+routing, antennas, DRC, LVS, the power grid and IR drop. Open on both revisions: setup at the slow
+corner by @@SETUP@@, slew and capacitance, port-register skew, clock-pin slew at tt, and the clock
+insertion delay (see Status and signoff/pending).
 
 ## Targets
 
-Function figures are the sign-off command's at commit 1ecd44b. Layout and timing figures are the
-sign-off command's on run R4 (RTL and flow at 1ecd44b), signed in full with extracted parasitics
-(runs/r4_signoff/summary.txt, runs/signoff.csv), unless a row names another run. Runs are listed
-in runs/runs.rst.
+Function figures are the sign-off command's at commit 1ecd44b (RTL unchanged since). Layout and
+timing figures are the sign-off command's on run R5 (base) and run E4 (ECO revision), with
+extracted parasitics (runs/r5_signoff/summary.txt, runs/signoff.csv, runs/r5_eco_stages.rst),
+unless a row names another run. Runs are listed in runs/runs.rst.
 
-| target | specification | measured | run |
+| target | specification | base revision (R5) | ECO revision (E4) |
 |---|---|---|---|
-| function: records bit-exact against the model | every bench run passes | met: every run on the RTL and on both netlists | bench, gatesim (R4) |
-| burst time, eight full-span iterations | at most 5,000 cycles | 4,537 cycles | bench, workload |
-| iteration time | at most 600 cycles | 568 cycles | bench, workload |
-| line and branch coverage | at least 90% | 99.2% and 99.2% | function |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (first draw), 30 of 30 and 18 of 20 (second) | function |
-| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | not met: -0.083 ns, 11 endpoints on the SRAM read path into u_regs, TNS -0.28 ns (R2: -0.191 ns) | R4 |
-| hold, every corner | slack at least 0 | met, +0.082 ns worst, both modes | R4 |
-| clock insertion to every flop and macro clock pin | at most 3.0 ns | not met: 3.418 ns at ss_100C_1v60, mean 2.784 ns (R1: 3.243 ns) | R4, own script |
-| port registers against the mean clock arrival | within 0.5 ns (sign-off bar) | not met: 0.610 ns, 3 of 175 registers | R4 |
-| clock-pin slew at tt_025C_1v80 | at most 150 ps (sign-off bar) | not met: 163.8 ps on 40 clk pins | R4 |
-| port budgets (5.3, 6.7, 6.0, 16 ns) | as the limits give | constrained; the sdc check passes | R4 |
-| outline | about 1.4:1 at 44% | core 3,128.0 x 2,233.1 um (1.401:1), 44.02% at the floorplan, 46% at global route | R4 |
-| pin edges | samples and stamp west, results east, ring north, clock and scan south | held by the floorplan check | R4 |
-| routing layers | signals met1 to met5, grid met4 and met5 | 0 router violations, 0 DRC violations, LVS clean | R4 |
-| slew and capacitance | 1 ns slew, Liberty capacitance | not met: 328 slew and 28 capacitance pins at ss (R2: 395 and 44) | R4 |
-| antennas | no violation | not met: 2 nets (R2: 5) | R4 |
-| static IR drop | within 3% per rail | passes at 125.6 mW | R4 |
-| scan | full scan, 8 chains | 8 chains (7 on clk, 1 on ring_clk) shift correctly on R2 and E1 | scansim |
-| control outputs after reset | never unknown | none unknown (Icarus, four-state) | xsim |
-| size | about 38,000 cells planned | 76,035 cells at synthesis (two lanes) | R4 |
+| function: records bit-exact against the model | every bench run passes | met: every run on the RTL and on both netlists | @@E_FUNC@@ |
+| burst time, eight full-span iterations | at most 5,000 cycles | 4,537 cycles | @@E_BURST@@ |
+| iteration time | at most 600 cycles | 568 cycles | @@E_ITER@@ |
+| ECO changes visible in the sustained run | rounding_changed and overflow_flagged at least 1 | not applicable | @@E_SHOW@@ |
+| line and branch coverage | at least 90% | 99.2% and 99.2% | @@E_COV@@ |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (first draw), 30 of 30 and 18 of 20 (second) | @@E_MUT@@ |
+| equivalence | netlist equal to the RTL | met | @@E_EQ@@ |
+| instances per ECO | at most 300 added, removed or moved | not applicable | @@E_INST@@ |
+| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | not met: -0.024 ns, 5 endpoints at the solver's multiplier, TNS -0.092 ns | @@E_SETUP@@ |
+| hold, every corner | slack at least 0 | met, +0.101 ns worst, both modes | @@E_HOLD@@ |
+| clock insertion to every flop and macro clock pin | at most 3.0 ns | not met: 3.408 ns at ss_100C_1v60, mean 2.780 ns (own script) | @@E_INS@@ |
+| port registers against the mean clock arrival | within 0.5 ns (sign-off bar) | not met: 0.597 ns, 3 of 175 registers | @@E_PORT@@ |
+| clock-pin slew at tt_025C_1v80 | at most 150 ps (sign-off bar) | not met: 163.8 ps on 40 clk pins | @@E_CSLEW@@ |
+| port budgets (5.3, 6.7, 6.0, 16 ns) | as the limits give | constrained; the sdc check passes | @@E_SDC@@ |
+| outline | about 1.4:1 at 44% | core 3,128.0 x 2,233.1 um (1.401:1), 44.02% at the floorplan | same outline (frozen) |
+| pin edges | samples and stamp west, results east, ring north, clock and scan south | held by the floorplan check | frozen |
+| routing layers | signals met1 to met5, grid met4 and met5 | 0 router violations, 0 DRC violations, LVS clean | @@E_ROUTE@@ |
+| slew and capacitance | 1 ns slew, Liberty capacitance | not met: 174 slew and 22 capacitance pins at ss | @@E_ELEC@@ |
+| antennas | no violation | met: 0 nets | @@E_ANT@@ |
+| static IR drop | within 3% per rail | passes at 125.6 mW | @@E_IR@@ |
+| scan | full scan, 8 chains | 8 chains (7 on clk, 1 on ring_clk) shift correctly | @@E_SCAN@@ |
+| control outputs after reset | never unknown | none unknown (Icarus, four-state) | not run on the ECO RTL |
+| size | about 38,000 cells planned | 76,035 cells at synthesis (two lanes) | @@E_SIZE@@ |
 
 ## RTL freeze
 
@@ -76,47 +83,40 @@ Closed:
   (doc/design_review.rst).
 - Bit-exact reference model and the twelve generated cases; the RTL of every unit at full size,
   frozen at c029c96 with the changes listed under RTL freeze.
-- Every bench run passes on the RTL of 1ecd44b and on R4's netlists, with the throughput inside
+- Every bench run passes on the RTL of 1ecd44b and on R5's netlists, with the throughput inside
   its limits, and coverage and mutant scores above their bars.
-- The flow from synthesis to GDS in one go (run R4): scan insertion and stitching, designed
-  floorplan and grid, a clock tree built by script, global and detailed route, diode rounds, the
-  ECO repair stage, fill and GDS, with 0 router violations, DRC and LVS clean.
-- The scan shift simulation passes on all eight chains of R2 and of E1 (runs/r2_scan_shift.rst).
-- Hand-off views of both revisions (`make views`, scripts/check_views.sh), built on R2 and E1.
+- The flow from synthesis to GDS in one go (run R5): scan insertion and stitching, designed
+  floorplan and grid, a clock tree built by script, global and detailed route, diode rounds, a
+  repair stage on the routed database and a second repair round from the finished database's own
+  extraction, fill and GDS, with 0 router violations, 0 antenna nets, DRC and LVS clean. The run
+  repeats R4 and R4F step for step at the pinned thread counts.
+- The scan shift simulation passes on all eight chains of R5.
+- The ECO revision: its specification, model, cases, RTL patches and bench patch (eco/), and the
+  two ECO stages on the base's routed database (@@E_STATUS@@).
 
 Open (each with its figure in signoff/pending):
 
-- Setup misses by 0.083 ns at ss_100C_1v60 on 11 endpoints from ``u_rep``'s SRAM read data into
-  ``u_regs/acc_rdata`` (R4). These paths rest on the SRAMs' typical-only timing views.
-- Clock insertion delay is 3.418 ns against 3.0 ns (R4; R1 3.243 ns). Trunk variants were judged
-  at global route (runs/r3_clock_trials.rst); none routes and meets the limit.
-- 2 nets break the antenna rule after five diode rounds (R4).
-- Port registers sit 0.610 ns from the mean, and 40 clk pins read up to 163.8 ps of slew at
-  tt_025C_1v80 (R4).
-- Slew over 1 ns on 328 pins and capacitance on 28 (R4), worst behind repair wire buffers in
-  u_capture that the ECO stage's diode rounds loaded after its repair. A second repair round on
-  the finished database (flow/fix.tcl, `make fix`, run R4F) gave setup -0.024 ns on 5 endpoints,
-  0 antenna nets, 174 slew and 22 capacitance pins, with routing, DRC, LVS and gate simulation
-  passing (runs/r4f_signoff/summary.txt). It is not in the chain to the GDS yet.
+- Setup misses by 0.024 ns at ss_100C_1v60 on 5 endpoints at the solver's multiplier (R5).
+- Clock insertion delay is 3.408 ns against 3.0 ns (R5). Trunk fanouts, roots, lift buffers and
+  layers (runs/r3_clock_trials.rst), trunk repeaters and a tree without the tap level
+  (runs/r5_clock_trials.rst) each missed. Eight registers a clock gate read 3.136 ns at global
+  route, the best figure so far, and take the tt clock-pin slew misses from 233 to 20 pins there;
+  flow/settings.tcl now builds that tree, which no full run has yet.
+- Port registers sit 0.597 ns from the mean, and 40 clk pins read up to 163.8 ps of slew at
+  tt_025C_1v80 (R5).
+- Slew over 1 ns on 174 pins and capacitance on 22 at ss (R5), worst behind repair wire buffers
+  in u_capture that the flow's own extraction does not show as misses (53 slew misses in all
+  there); ``scan_out[7]`` reads 2.04 ns at tt.
+- ``make signoff`` from the clean checkout (R5) ran every check; its floorplan check found no
+  placed database (fixed since), its base sign-off failed only on a stale pending row for
+  antennas (removed since), and @@E_SIGNOFF_OPEN@@.
 - The cell count is twice the plan's estimate (doc/plan.rst, Size).
 - In the base revision the converged delay is biased by up to 0.36 samples when the true delay lies
   more than about 0.55 samples above an integer (doc/plan.rst, Accuracy). The delay-rounding
   revision corrects it.
 - Mutant survivors that stand, with their arguments, are in doc/verification.rst.
-- The ECO revision (delay rounding and overflow flag) exists as RTL patches in eco/, with its
-  specification, model, cases (tests/cases/eco/) and testbench patch (eco/tb.patch). `make eco`
-  applies it to the routed database in two stages (flow/eco_rounding.tcl, flow/eco_overflow.tcl).
-  On R2's database (run E1) they added or removed 63 and 103 instances, both stages are equivalent
-  to the patched RTL, and routing passes. The ECO revision's function checks pass through the
-  sign-off command (every bench run, rounding_changed 1, overflow_flagged 1, coverage 99.2%,
-  mutants 30 of 30 and 19 of 20). On R4 (run E2, runs/r4_eco_stages.rst) the rounding stage is
-  not equivalent to the patched RTL (9 solver registers) and takes 330 instances against 300: the
-  flow now splits the constant net `u[8]` into one tie per load, so the patch search finds no cut
-  there. The patch search now names tie nets from the base netlist, and the rounding stage run
-  again on R4 (run E3) is equivalent to the patched RTL, takes 84 instances, leaves no antenna net
-  and reads -0.084 ns of setup. The overflow stage on it, the ECO revision's full sign-off and its
-  views are not done, and the ECO revision is not signed off.
-- `make signoff` has not been run from a clean checkout, and release 1.0 is not tagged.
+- Release 1.0 is not tagged, since neither revision passes sign-off.
+
 
 ## Using the repository
 
@@ -133,9 +133,9 @@ check, and the sign-off command's early checks on the placed database. It ends w
 | `make cases` | regenerates tests/cases/ from the reference model |
 | `make synth`, `make place` | the flow through synthesis or global placement, in build/flow/ |
 | `make check` | floorplan and scan targets on the placed database |
-| `make route`, `make gds` | clock tree, routing, ECO repair, fill and GDS |
+| `make route`, `make gds` | clock tree, routing, the repair stage on the routed database, fill, a second repair round from the finished database's own extraction, and GDS |
 | `make views` | hand-off views of both revisions in build/flow/views/base and views/eco: GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff, SDC per mode (func, shift) |
-| `make signoff` | from a clean checkout: the base to GDS and the sign-off command in full, then the ECO revision on it and its two stage sign-offs, the own checks on both, and the views |
+| `make signoff` | from a clean checkout: the base to GDS and the sign-off command in full, then the ECO revision on it and its two stage sign-offs, the own checks on both, and the views; checks that need nothing of each other run side by side (scripts/signoff_all.sh), and build/signoff_all/ keeps each check's log |
 | `make insertion` | clock insertion delay to every flop and macro clock pin, at each corner |
 | `make early` | the sign-off command's early checks on the placed database |
 | `make xsim` | four-state simulation (Icarus): no control output unknown after reset |
