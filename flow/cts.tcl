@@ -245,6 +245,7 @@ foreach key [lsort -index 0 -integer [dict keys $tap_inputs]] {
 set spine_nets {}
 set root_count 0
 set drivers 0
+set repeaters 0
 dict for {row groups} $row_groups {
     set row_y [row_driver_y [expr {round(($row + 0.5) * $tile)}]]
     for {set first 0} {$first < [llength $groups]} {incr first $root_fanout} {
@@ -252,6 +253,20 @@ dict for {row groups} $row_groups {
         set trunk [add_buffer clk_root${row}_$part $root_x $root_y $root_net]
         lappend spine_nets $trunk
         incr root_count
+        # With trunk_hop set, a trunk longer than it gets repeaters on the
+        # centre line, so that no clock buffer drives more than about trunk_hop
+        # of wire: the root of row 6 drove 3.2 mm alone and its row driver saw
+        # a 1.08 ns slew (run R2, runs/r2_clock_stages.rst). At 700 and 450 um
+        # the worst insertion rose by 0.27 and 0.51 ns, since each stage costs
+        # more than the wire it saves (runs/r5_clock_trials.rst), so it is off.
+        set span [expr {abs($row_y - $root_y) / double($micron)}]
+        set hops [expr {$trunk_hop > 0 ? int(ceil($span / $trunk_hop)) : 1}]
+        for {set k 1} {$k < $hops} {incr k} {
+            set y [expr {$root_y + round(($row_y - $root_y) * double($k) / $hops)}]
+            set trunk [add_buffer clk_root${row}_${part}_r$k $root_x $y $trunk]
+            lappend spine_nets $trunk
+            incr repeaters
+        }
         foreach group [lrange $groups $first [expr {$first + $root_fanout - 1}]] {
             lassign $group suffix loads
             set row_net [add_buffer clk_row$row$suffix $root_x $row_y $trunk]
@@ -261,7 +276,7 @@ dict for {row groups} $row_groups {
         }
     }
 }
-puts "trunk: $root_count roots, $drivers row drivers, [llength $tap_nets] taps, $leaf_count leaf buffers, [llength $sinks] sinks"
+puts "trunk: $root_count roots, $repeaters repeaters, $drivers row drivers, [llength $tap_nets] taps, $leaf_count leaf buffers, [llength $sinks] sinks"
 
 # RING CLOCK
 # ring_clk drives only the ring node's registers, through the tree builder.

@@ -86,6 +86,7 @@ set clone_span 60.0               ;# um, width or height of their cluster
 set tap_fanout 8                  ;# gates, leaf buffers and macro pins on one tap
 set row_fanout 6                  ;# taps on one row driver
 set root_fanout 7                 ;# row drivers on one root or lift
+set trunk_hop 0.0                 ;# um, longest trunk a root or repeater drives; 0: no repeaters (runs/r5_clock_trials.rst)
 set tap_span 300.0
 set delay_buffer sky130_fd_sc_hd__clkbuf_2
 set port_early 0.3                ;# ns, port registers ahead of the mean arrival
