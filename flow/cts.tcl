@@ -200,6 +200,15 @@ foreach key [lsort -index 0 -integer [dict keys $tiles]] {
     }
     set side [expr {$column < 0 ? "w" : "e"}]
     set k 0
+    # Without the tap level, the row drivers take the tile's gates, leaf
+    # buffers and macro pins themselves: one stage less to every pin. On R5's
+    # placement that took 35 roots on the port net and 1.1 ns row stages, and
+    # the worst insertion rose from 3.293 to 3.823 ns (runs/r5_clock_trials.rst),
+    # so the tap level stays.
+    if {!$tap_level} {
+        foreach load $tap_loads { dict lappend tap_inputs [list $row $side] $load }
+        continue
+    }
     foreach group_loads [split_cluster $tap_loads $tap_fanout $tap_span] {
         set tap [add_buffer clk_tap${name}_$k {*}[centroid $group_loads] ""]
         foreach load $group_loads { $load connect $tap }
@@ -271,7 +280,7 @@ dict for {row groups} $row_groups {
             lassign $group suffix loads
             set row_net [add_buffer clk_row$row$suffix $root_x $row_y $trunk]
             foreach load $loads { $load connect $row_net }
-            lappend spine_nets $row_net
+            if {$tap_level} { lappend spine_nets $row_net }
             incr drivers
         }
     }

@@ -84,6 +84,7 @@ set ring_cluster_diameter 60.0
 set clone_fanout 12                ;# registers on one clock gate, clone or leaf buffer
 set clone_span 60.0               ;# um, width or height of their cluster
 set tap_fanout 8                  ;# gates, leaf buffers and macro pins on one tap
+set tap_level 1                   ;# 0: row drivers take the taps' loads
 set row_fanout 6                  ;# taps on one row driver
 set root_fanout 7                 ;# row drivers on one root or lift
 set trunk_hop 0.0                 ;# um, longest trunk a root or repeater drives; 0: no repeaters (runs/r5_clock_trials.rst)
