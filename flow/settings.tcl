@@ -81,7 +81,7 @@ set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_
 set clock_tile 300.0              ;# um, sinks are grouped by tile for their taps
 set ring_cluster_size 12           ;# ring_clk leaves, as clk's
 set ring_cluster_diameter 60.0
-set clone_fanout 12                ;# registers on one clock gate, clone or leaf buffer
+set clone_fanout 8                 ;# registers on one clock gate, clone or leaf buffer (runs/r5_clock_trials.rst)
 set clone_span 60.0               ;# um, width or height of their cluster
 set tap_fanout 8                  ;# gates, leaf buffers and macro pins on one tap
 set tap_level 1                   ;# 0: row drivers take the taps' loads
