@@ -79,7 +79,7 @@ set spine_buffer sky130_fd_sc_hd__clkbuf_16
 set leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_tile 300.0              ;# um, sinks are grouped by tile for their taps
-set ring_cluster_size 12           ;# ring_clk leaves, as clk's
+set ring_cluster_size 12           ;# ring_clk leaves (R1 to R5 built clk with 12 a gate too)
 set ring_cluster_diameter 60.0
 set clone_fanout 8                 ;# registers on one clock gate, clone or leaf buffer (runs/r5_clock_trials.rst)
 set clone_span 60.0               ;# um, width or height of their cluster
