@@ -203,12 +203,14 @@ $(FLOW_RUN)/base_flat.json: $(FLOW_RUN)/1_synth.v
 		read_verilog $<; hierarchy -top bre; setattr -mod -unset keep_hierarchy *; flatten; write_json $@"
 
 define eco_stage
-$(ECO)/hash/$(2): flow/eco_$(1).tcl flow/eco_stage.tcl flow/eco_patch.py $(FLOW_RUN)/$(3).odb $(ECO)/$(1)/flat.json $(FLOW_RUN)/base_flat.json $(COMMON) FORCE
+$(ECO)/hash/$(2): flow/eco_$(1).tcl flow/eco_stage.tcl flow/eco_patch.py flow/eco_fill.tcl $(FLOW_RUN)/$(3).odb $(ECO)/$(1)/flat.json $(FLOW_RUN)/base_flat.json $(COMMON) FORCE
 	$$(inputs_hash)
 
+# The stage, then its fill in a session of its own (flow/eco_fill.tcl).
 $(ECO)/$(2).odb: $(ECO)/hash/$(2)
 	@mkdir -p $(ECO)/logs
 	$(OPENROAD) flow/eco_$(1).tcl > $(ECO)/logs/$(2).log 2>&1 || (tail -20 $(ECO)/logs/$(2).log; false)
+	ECO_FILL_STAGE=eco/$(2) $(OPENROAD) flow/eco_fill.tcl > $(ECO)/logs/$(2)_fill.log 2>&1 || (tail -20 $(ECO)/logs/$(2)_fill.log; false)
 endef
 
 $(eval $(call eco_stage,rounding,1_rounding,final))

@@ -61,10 +61,17 @@ What is open on the base
 ------------------------
 
 * Setup misses by 0.024 ns on 5 endpoints at the solver's multiplier.
-* Slew and capacitance: 174 and 22 pins at ss. The worst nets are repair wire buffers in
-  u_capture (``wire22650``, 396 fF; ``u_capture/place17226/A`` at 3.25 ns) which the flow's own
-  extraction reads with only 53 slew misses in all, so its repair never sees them. ``scan_out[7]``
-  reads 2.04 ns at tt.
+* Slew and capacitance: 174 and 22 pins at ss, on about 53 nets (a net's diode pins count as
+  pins; ``u_capture/place17226/A`` and ``ANTENNA_1594/DIODE`` read the same 3.25 ns). The second
+  round reads the sign-off RC and finds those nets, but its ``repair_design`` runs with
+  ``[WARNING EST-0027] no estimated parasitics. Using wire load models``: a net it changes is then
+  judged without its wire, so the buffers it puts on long nets come out too weak (the worst pin
+  went from 3.60 to 3.25 ns, not under 1 ns). A trial that set the resizer's parasitics source to
+  the detailed route (``est::set_parasitics_src detailed_routing`` after reading the SPEF, on a
+  copy of R5's final database) stopped in ``repair_design`` with ``RSZ-0074`` (no global-route
+  tree for a pin of ``u_coarse/u_multiplier``). Next: estimate the changed nets from placement
+  with the sign-off RC per layer, or buffer the listed nets by script. ``scan_out[7]`` reads
+  2.04 ns at tt.
 * Clocks: port registers 0.597 ns from the mean; 40 clock pins at 163.8 ps at tt behind gates of
   twelve registers. Eight registers a gate took the misses at global route from 233 to 20
   (runs/r5_clock_trials.rst); that tree is for the next base run.
