@@ -73,4 +73,45 @@ entries that match no change. The diodes were taken out of the table and of
 ``scripts/eco_except.py``, ``make signoff`` now runs the two ECO sign-offs one after the other,
 and the overflow stage was signed again on its own (runs/e4_signoff/summary_overflow.txt):
 
-@@OVERFLOW@@
+=======================================  ======================================================
+check                                    result
+=======================================  ======================================================
+equivalence to the RTL with both         pass
+patches; rtl (netlist against RTL)
+frozen (ports, pins, outline,            pass: 87 added, 22 removed against the rounding
+placement, clock tree)                   stage's database; eco_instances 101 by the command
+bench on the ECO RTL, gate simulation    pass: rounding_changed 1, overflow_flagged 1,
+                                         burst_cycles 4,537, iteration_cycles 568
+coverage, mutants                        pass
+antenna, routing, LVS, grid, IR, power   pass (125.6 mW)
+DRC                                      fails: 5 of nwell.2a (1.27 um nwell spacing) at the
+                                         swept cells' places; see below
+setup, ss_100C_1v60                      -6.886 ns on 6 endpoints, all into the new flop
+                                         ``u_correlator/wrapped``; see below
+hold                                     +0.094 ns
+clocks                                   the base's misses: port registers 0.599 ns, 30 clock
+                                         pins at 163.8 ps at tt
+slew, capacitance (ss)                   315 and 41 pins (base 174 and 22)
+record                                   error: no row for bre-eco in runs/signoff.csv yet
+=======================================  ======================================================
+
+``SIGNOFF FAIL bre-eco: 26 passed; failed: drc, record; open: slack, clocks, electrical``.
+
+**Setup.** The overflow stage ORs the wrap flags of the twelve accumulators, spread over the
+correlator's width, into ``u_correlator/wrapped``. The stage places its 87 new cells beside their
+fan-in and routes them, but runs no repair: ``u_correlator/overflow_cell1/Y`` drives 214 fF
+against a 44.9 fF limit, two of its nets read 6.8 ns of slew at their diodes, and the worst path
+(``u_correlator/g_replica[0].u_acc_im/time_sum[0]`` to ``wrapped``) misses by 6.886 ns. The stage
+needs a local repair of its own nets (buffers and sizing, judged with the sign-off RC) within the
+300-instance budget, of which it uses 101. Not done in this run.
+
+**DRC.** The five nwell.2a faults lie where the sweep destroyed cells (``u_regs/_1642_``,
+``u_regs/_1644_`` and ``u_result`` logic): gaps of two and three sites with no fill. The stage's
+``filler_placement`` runs in the session whose detailed placer built its grid before the sweep,
+and leaves those places empty. A fresh session on the same database places 17 fill cells.
+flow/eco_fill.tcl now fills each ECO stage's database in a session of its own. On a copy of E4's
+overflow database refilled that way and streamed again, the sign-off command's DRC and LVS:
+@@FILLTRIAL@@
+
+**Record.** The ECO configuration had never been run with ``--record``. A ``--record`` run on E4
+followed (runs/signoff.csv, rows ``bre-eco``).

@@ -76,3 +76,5 @@ What is open on the base
   twelve registers. Eight registers a gate took the misses at global route from 233 to 20
   (runs/r5_clock_trials.rst); that tree is for the next base run.
 * Insertion delay: 3.408 ns against 3.0 ns (runs/r5_clock_trials.rst gives the attempts).
+
+The ECO revision built on R5 (run E4) is recorded in runs/r5_eco_stages.rst.

@@ -23,7 +23,7 @@ R4F   1ecd44b       fix, GDS   -0.024      -0.09       +0.101     0         0   
 E2    1ecd44b       ECO 1      -4.46       -25.95      not run    0         0          not run   741,889
 E3    1ecd44b       ECO 1      -0.084      -0.29       not run    0         not run    not run   not run
 R5    1ecd44b       fix, GDS   -0.024      -0.09       +0.101     0         0          not run   741,340
-E4    1ecd44b       ECO, GDS   @@E4WNS@@
+E4    1ecd44b       ECO, GDS   -6.886      -7.34       +0.094     0         5 nwell    not run   742,240
 ====  ============  =========  ==========  ==========  =========  ========  =========  ========  ==============
 
 Records: :doc:`p1_place_no_adder_map`, :doc:`p2_place_adder_map`, :doc:`p3_place`, :doc:`p4_place`, :doc:`p5_place`, :doc:`t1_clock_tree_trial` (T1: trial tree, insertion 4.60 ns at global route),

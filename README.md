@@ -16,7 +16,7 @@ the ECO revision on it, both sign-offs, the own checks and the views; runs/r5_re
 from run E4, the ECO stages inside it (runs/r5_eco_stages.rst). On the base the sign-off command
 passes 26 checks, among them equivalence, bench, coverage, mutants, gate simulation, crossings,
 routing, antennas, DRC, LVS, the power grid and IR drop. Open on both revisions: setup at the slow
-corner by @@SETUP@@, slew and capacitance, port-register skew, clock-pin slew at tt, and the clock
+corner by 0.024 ns (base) and 6.886 ns (ECO revision, whose overflow stage runs no repair on its new nets), slew and capacitance, port-register skew, clock-pin slew at tt, and the clock
 insertion delay (see Status and signoff/pending).
 
 ## Targets
@@ -28,29 +28,29 @@ unless a row names another run. Runs are listed in runs/runs.rst.
 
 | target | specification | base revision (R5) | ECO revision (E4) |
 |---|---|---|---|
-| function: records bit-exact against the model | every bench run passes | met: every run on the RTL and on both netlists | @@E_FUNC@@ |
-| burst time, eight full-span iterations | at most 5,000 cycles | 4,537 cycles | @@E_BURST@@ |
-| iteration time | at most 600 cycles | 568 cycles | @@E_ITER@@ |
-| ECO changes visible in the sustained run | rounding_changed and overflow_flagged at least 1 | not applicable | @@E_SHOW@@ |
-| line and branch coverage | at least 90% | 99.2% and 99.2% | @@E_COV@@ |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (first draw), 30 of 30 and 18 of 20 (second) | @@E_MUT@@ |
-| equivalence | netlist equal to the RTL | met | @@E_EQ@@ |
-| instances per ECO | at most 300 added, removed or moved | not applicable | @@E_INST@@ |
-| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | not met: -0.024 ns, 5 endpoints at the solver's multiplier, TNS -0.092 ns | @@E_SETUP@@ |
-| hold, every corner | slack at least 0 | met, +0.101 ns worst, both modes | @@E_HOLD@@ |
-| clock insertion to every flop and macro clock pin | at most 3.0 ns | not met: 3.408 ns at ss_100C_1v60, mean 2.780 ns (own script) | @@E_INS@@ |
-| port registers against the mean clock arrival | within 0.5 ns (sign-off bar) | not met: 0.597 ns, 3 of 175 registers | @@E_PORT@@ |
-| clock-pin slew at tt_025C_1v80 | at most 150 ps (sign-off bar) | not met: 163.8 ps on 40 clk pins | @@E_CSLEW@@ |
-| port budgets (5.3, 6.7, 6.0, 16 ns) | as the limits give | constrained; the sdc check passes | @@E_SDC@@ |
+| function: records bit-exact against the model | every bench run passes | met: every run on the RTL and on both netlists | met: every run on the patched RTL and on the ECO netlists |
+| burst time, eight full-span iterations | at most 5,000 cycles | 4,537 cycles | 4,537 cycles |
+| iteration time | at most 600 cycles | 568 cycles | 568 cycles |
+| ECO changes visible in the sustained run | rounding_changed and overflow_flagged at least 1 | not applicable | met: rounding_changed 1, overflow_flagged 1 |
+| line and branch coverage | at least 90% | 99.2% and 99.2% | 99.2% and 99.2% |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (first draw), 30 of 30 and 18 of 20 (second) | 30 of 30 and 19 of 20 (first draw) |
+| equivalence | netlist equal to the RTL | met | met: each stage against its patched RTL |
+| instances per ECO | at most 300 added, removed or moved | not applicable | met: rounding 84 (60 added, 24 removed), overflow 101 by the command (87 added, 22 removed) |
+| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | not met: -0.024 ns, 5 endpoints at the solver's multiplier, TNS -0.092 ns | not met: -6.886 ns, 6 endpoints into the new flop u_correlator/wrapped; -0.031 ns after the rounding stage alone |
+| hold, every corner | slack at least 0 | met, +0.101 ns worst, both modes | met, +0.094 ns |
+| clock insertion to every flop and macro clock pin | at most 3.0 ns | not met: 3.408 ns at ss_100C_1v60, mean 2.780 ns (own script) | not met: 3.410 ns, mean 2.782 ns (own script) |
+| port registers against the mean clock arrival | within 0.5 ns (sign-off bar) | not met: 0.597 ns, 3 of 175 registers | not met: 0.599 ns, 3 of 175 |
+| clock-pin slew at tt_025C_1v80 | at most 150 ps (sign-off bar) | not met: 163.8 ps on 40 clk pins | not met: 163.8 ps on 30 clk pins |
+| port budgets (5.3, 6.7, 6.0, 16 ns) | as the limits give | constrained; the sdc check passes | constrained; the sdc check passes |
 | outline | about 1.4:1 at 44% | core 3,128.0 x 2,233.1 um (1.401:1), 44.02% at the floorplan | same outline (frozen) |
 | pin edges | samples and stamp west, results east, ring north, clock and scan south | held by the floorplan check | frozen |
-| routing layers | signals met1 to met5, grid met4 and met5 | 0 router violations, 0 DRC violations, LVS clean | @@E_ROUTE@@ |
-| slew and capacitance | 1 ns slew, Liberty capacitance | not met: 174 slew and 22 capacitance pins at ss | @@E_ELEC@@ |
-| antennas | no violation | met: 0 nets | @@E_ANT@@ |
-| static IR drop | within 3% per rail | passes at 125.6 mW | @@E_IR@@ |
-| scan | full scan, 8 chains | 8 chains (7 on clk, 1 on ring_clk) shift correctly | @@E_SCAN@@ |
+| routing layers | signals met1 to met5, grid met4 and met5 | 0 router violations, 0 DRC violations, LVS clean | 0 router violations, LVS clean; DRC fails: 5 nwell.2a gaps where the sweep removed cells (fixed in the flow since, see Status) |
+| slew and capacitance | 1 ns slew, Liberty capacitance | not met: 174 slew and 22 capacitance pins at ss | not met: 315 slew and 41 capacitance pins at ss |
+| antennas | no violation | met: 0 nets | met: 0 nets |
+| static IR drop | within 3% per rail | passes at 125.6 mW | passes at 125.6 mW |
+| scan | full scan, 8 chains | 8 chains (7 on clk, 1 on ring_clk) shift correctly | 8 chains shift correctly with the new flops (857 to 264 flops) |
 | control outputs after reset | never unknown | none unknown (Icarus, four-state) | not run on the ECO RTL |
-| size | about 38,000 cells planned | 76,035 cells at synthesis (two lanes) | @@E_SIZE@@ |
+| size | about 38,000 cells planned | 76,035 cells at synthesis (two lanes) | 75,245 cells at synthesis of the patched RTL |
 
 ## RTL freeze
 
@@ -92,7 +92,7 @@ Closed:
   repeats R4 and R4F step for step at the pinned thread counts.
 - The scan shift simulation passes on all eight chains of R5.
 - The ECO revision: its specification, model, cases, RTL patches and bench patch (eco/), and the
-  two ECO stages on the base's routed database (@@E_STATUS@@).
+  two ECO stages on the base's routed database (run E4 on R5: 84 and 101 instances, both equivalent to their patched RTL, frozen checks pass, every bench and gate-level run passes, the delay split keeps 4.227 ns of setup slack after the rounding stage, views of both revisions build).
 
 Open (each with its figure in signoff/pending):
 
@@ -102,14 +102,23 @@ Open (each with its figure in signoff/pending):
   (runs/r5_clock_trials.rst) each missed. Eight registers a clock gate read 3.136 ns at global
   route, the best figure so far, and take the tt clock-pin slew misses from 233 to 20 pins there;
   flow/settings.tcl now builds that tree, which no full run has yet.
+- The ECO revision misses setup by 6.886 ns on 6 endpoints into the overflow stage's new flop
+  ``u_correlator/wrapped`` (E4): the stage places and routes its new cells without any repair, so
+  the OR of the twelve accumulators' wrap flags runs on unbuffered long nets. The stage needs a
+  local repair of its own nets within the 300-instance budget (it uses 101). After the rounding
+  stage alone setup reads -0.031 ns.
+- The ECO revision's GDS (E4) breaks nwell.2a five times, where the sweep removed cells and the
+  stage's fill left two- and three-site gaps. flow/eco_fill.tcl now fills each stage's database
+  again in a session of its own; @@FILLREADME@@
 - Port registers sit 0.597 ns from the mean, and 40 clk pins read up to 163.8 ps of slew at
   tt_025C_1v80 (R5).
 - Slew over 1 ns on 174 pins and capacitance on 22 at ss (R5), worst behind repair wire buffers
-  in u_capture that the flow's own extraction does not show as misses (53 slew misses in all
-  there); ``scan_out[7]`` reads 2.04 ns at tt.
+  in u_capture. The second repair round reads the sign-off RC, but its ``repair_design`` judges the
+  nets it changes with wire-load models (EST-0027), so its buffers on long nets come out too weak
+  (runs/r5_rebuild.rst); ``scan_out[7]`` reads 2.04 ns at tt.
 - ``make signoff`` from the clean checkout (R5) ran every check; its floorplan check found no
   placed database (fixed since), its base sign-off failed only on a stale pending row for
-  antennas (removed since), and @@E_SIGNOFF_OPEN@@.
+  antennas (removed since), and its two ECO sign-offs failed: the rounding stage on checks that belong to the ECO revision (rtl, gatesim, power, ir, drc, lvs; now left out of that stage's run) and the overflow stage by running out of memory beside the views (the two now run one after the other). The overflow stage signed again on its own gives `SIGNOFF FAIL bre-eco: 26 passed; failed: drc, record; open: slack, clocks, electrical` (runs/r5_eco_stages.rst).
 - The cell count is twice the plan's estimate (doc/plan.rst, Size).
 - In the base revision the converged delay is biased by up to 0.36 samples when the true delay lies
   more than about 0.55 samples above an integer (doc/plan.rst, Accuracy). The delay-rounding
@@ -117,6 +126,14 @@ Open (each with its figure in signoff/pending):
 - Mutant survivors that stand, with their arguments, are in doc/verification.rst.
 - Release 1.0 is not tagged, since neither revision passes sign-off.
 
+
+## Releases
+
+None yet. Release 1.0 is to be the commit whose `make signoff` from a clean checkout gives SIGNOFF
+PASS on both revisions (or only misses that three well-founded attempts have missed), tagged
+`v1.0`, with `signoff run --release` on both configurations recorded here. At 1c8a2f6 both
+revisions are open on setup, slew and capacitance and the clock classes, so no tag is made and the
+release run is not made.
 
 ## Using the repository
 
