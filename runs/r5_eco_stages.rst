@@ -111,7 +111,9 @@ needs a local repair of its own nets (buffers and sizing, judged with the sign-o
 and leaves those places empty. A fresh session on the same database places 17 fill cells.
 flow/eco_fill.tcl now fills each ECO stage's database in a session of its own. On a copy of E4's
 overflow database refilled that way and streamed again, the sign-off command's DRC and LVS:
-@@FILLTRIAL@@
+DRC passes (3 of 3 items) and LVS passes (11 of 11), with ``--only drc,lvs``
+(runs/e4_signoff/summary_refill_drc_lvs.txt). The fix is shown on that copy; no ECO stage has run
+with flow/eco_fill.tcl in its chain yet.
 
 **Record.** The ECO configuration had never been run with ``--record``. A ``--record`` run on E4
 followed (runs/signoff.csv, rows ``bre-eco``).

@@ -109,7 +109,8 @@ Open (each with its figure in signoff/pending):
   stage alone setup reads -0.031 ns.
 - The ECO revision's GDS (E4) breaks nwell.2a five times, where the sweep removed cells and the
   stage's fill left two- and three-site gaps. flow/eco_fill.tcl now fills each stage's database
-  again in a session of its own; @@FILLREADME@@
+  again in a session of its own; on a copy of E4's overflow database refilled that way, DRC and LVS pass
+  (runs/e4_signoff/summary_refill_drc_lvs.txt). No ECO stage has run with it in its chain yet.
 - Port registers sit 0.597 ns from the mean, and 40 clk pins read up to 163.8 ps of slew at
   tt_025C_1v80 (R5).
 - Slew over 1 ns on 174 pins and capacitance on 22 at ss (R5), worst behind repair wire buffers
