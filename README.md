@@ -17,7 +17,10 @@ from run E4, the ECO stages inside it (runs/r5_eco_stages.rst). On the base the 
 passes 26 checks, among them equivalence, bench, coverage, mutants, gate simulation, crossings,
 routing, antennas, DRC, LVS, the power grid and IR drop. Open on both revisions: setup at the slow
 corner by 0.024 ns (base) and 6.886 ns (ECO revision, whose overflow stage runs no repair on its new nets), slew and capacitance, port-register skew, clock-pin slew at tt, and the clock
-insertion delay (see Status and signoff/pending).
+insertion delay, and on the ECO revision five DRC faults, fixed in the flow since but not yet in
+a full run (see Status and signoff/pending). The flow and scripts have moved on since 1c8a2f6
+(the tree with eight registers a gate, the ECO stages' refill, the make signoff fixes); no full
+run has those yet.
 
 ## Targets
 
