@@ -116,4 +116,5 @@ DRC passes (3 of 3 items) and LVS passes (11 of 11), with ``--only drc,lvs``
 with flow/eco_fill.tcl in its chain yet.
 
 **Record.** The ECO configuration had never been run with ``--record``. A ``--record`` run on E4
-followed (runs/signoff.csv, rows ``bre-eco``).
+followed (runs/e4_signoff/summary_overflow_record.txt, runs/signoff.csv rows ``bre-eco``):
+``SIGNOFF FAIL bre-eco: 26 passed; failed: drc; open: slack, clocks, electrical``.

@@ -122,7 +122,7 @@ Open (each with its figure in signoff/pending):
   (runs/r5_rebuild.rst); ``scan_out[7]`` reads 2.04 ns at tt.
 - ``make signoff`` from the clean checkout (R5) ran every check; its floorplan check found no
   placed database (fixed since), its base sign-off failed only on a stale pending row for
-  antennas (removed since), and its two ECO sign-offs failed: the rounding stage on checks that belong to the ECO revision (rtl, gatesim, power, ir, drc, lvs; now left out of that stage's run) and the overflow stage by running out of memory beside the views (the two now run one after the other). The overflow stage signed again on its own gives `SIGNOFF FAIL bre-eco: 26 passed; failed: drc, record; open: slack, clocks, electrical` (runs/r5_eco_stages.rst).
+  antennas (removed since), and its two ECO sign-offs failed: the rounding stage on checks that belong to the ECO revision (rtl, gatesim, power, ir, drc, lvs; now left out of that stage's run) and the overflow stage by running out of memory beside the views (the two now run one after the other). The overflow stage signed again on its own with `--record` gives `SIGNOFF FAIL bre-eco: 26 passed; failed: drc; open: slack, clocks, electrical` (runs/r5_eco_stages.rst).
 - The cell count is twice the plan's estimate (doc/plan.rst, Size).
 - In the base revision the converged delay is biased by up to 0.36 samples when the true delay lies
   more than about 0.55 samples above an integer (doc/plan.rst, Accuracy). The delay-rounding
