@@ -38,6 +38,7 @@ proc antenna_rounds {rounds report} {
         set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
         repair_antennas $diode_master -ratio_margin $antenna_margin
         global_connect
+        clear_congested_guides
         detailed_route -droute_end_iter $route_iterations -output_drc $report -verbose 1
         set previous $violations
         set violations [check_antennas]
@@ -53,7 +54,9 @@ proc antenna_rounds {rounds report} {
 # the tracks at full capacity. The flagged guides are listed with their net,
 # layer and box, and written again without the flag, so that the detailed
 # router resolves the overflow in its own search; a stage still fails on any
-# router violation left after that (route_clean).
+# router violation left after that (route_clean). The diode repair routes its
+# nets again in the same way, so its guides are cleared too: R6's ECO stage
+# stopped on DRT-0352 after 166 diodes with the stage's own guides clean.
 proc clear_congested_guides {} {
     set block [ord::get_db_block]
     set count 0
