@@ -1,0 +1,68 @@
+Wide-wire rule on the clock root and row nets (trial on R6)
+===========================================================
+
+Cause named: the root and row nets of the ``clk`` tree run 1.4 to 3.7 mm at the minimum width, and
+their wire RC sets the worst insertion delay and the slew at the far row drivers' inputs
+(runs/r2_clock_stages.rst, runs/r5_clock_trials.rst). Change: a non-default rule of 0.6 um width and
+0.6 um spacing (twice the minimum of met3 and met4) on the 66 nets driven by ``clk_root*`` and
+``clk_row*`` cells, held to met3 and met4, as the reference on interconnect sizing and spacing
+treats long, heavily loaded nets (wider wire for resistance, wider space for coupling). Setting:
+``clock_ndr`` in flow/settings.tcl; code: flow/droute.tcl (section WIDE TRUNK WIRES).
+
+Attempt 1: rule given at the tree stage
+---------------------------------------
+
+The rule assigned in flow/cts.tcl, after the tree was built. The global-route stage stopped in the
+repair's incremental route::
+
+  [ERROR GRT-0183] Net clk_root5_0_clk: heap underflow during 3D maze routing.
+  Error: groute.tcl, 29 GRT-0183
+
+The rule is therefore assigned after the global route, in the detailed-route stage. The global
+router's estimate does not read the rule's width (checked on the kit's small example: the wire
+capacitance of an estimated net is the same with and without the rule), so only an extraction of
+the routed wires shows the rule's effect.
+
+Attempt 2: rule given at the detailed-route stage
+-------------------------------------------------
+
+Input: R6's global-route database (``13_groute.odb``, commit e5892ef). The detailed-route stage run
+with the rule (66 nets, 0.6 um, met3:met4), against R6's own detailed-route database. Both
+measured with scripts/insertion_delay.tcl (the kit's calibre-derived RC per corner: maximum at ss,
+nominal at tt, minimum at ff), latest rising arrival at 5,947 clock pins. The detailed route with
+the rule ended with no router violation; its diode rounds went 265 -> 46 -> 21 -> 5 nets (R6:
+261 -> 39 -> 15 -> 7).
+
+===========================  ==========  ==========  ==========  ==========  =========  ======
+database (detailed route)    ss mean     ss max      ss macro    port dev.   tt max     misses
+===========================  ==========  ==========  ==========  ==========  =========  ======
+R6, minimum width            2.844       3.445       2.972       0.582       1.924      2,292
+R6 route, 0.6 um rule        2.810       3.232       2.520       0.379       1.798      1,854
+===========================  ==========  ==========  ==========  ==========  =========  ======
+
+(ns; "port dev." is the largest distance of a port register's arrival from the mean at ss, limit
+0.5 ns; "misses" counts clock pins over 3.0 ns at ss plus port registers over the spread limit.)
+
+Slew at the sinks of the root and row nets at ss (the same extraction; scripts/root_slew.tcl,
+worst ``slew_max`` over each net's input pins):
+
+::
+
+  minimum width                       0.6 um rule
+  clk_root4_0_clk   1.262             clk_root7_0_clk   1.170
+  clk_root5_0_clk   1.113             clk_root5_1_clk   1.128
+  clk_root5_1_clk   1.084             clk_root5_2_clk   1.112
+  clk_root6_0_clk   1.078             clk_root5_0_clk   1.103
+  clk_root7_0_clk   1.043             clk_root6_0_clk   1.098
+  (5 nets over 1.0 ns)                (5 nets over 1.0 ns)
+
+Reading: the rule takes 0.21 ns off the worst insertion, 0.45 ns off the worst SRAM clock pin and
+brings the port registers within the spread limit, but the worst insertion is still 0.23 ns over
+3.0 ns, and the root nets' slew is not better: the wider wire's lower resistance is paid back in
+area capacitance on the root nets, which carry the largest loads. The rule is kept in the flow
+(``clock_ndr {met3:met4 0.6 0.6}``) from commit a36be2f.
+
+Risk carried into the later stages: the ECO stage, the second repair round, the ECO revision's
+stages and route_clean reroute nets by incremental global route. A root or row net that one of them
+reroutes meets the rule in the global router, where attempt 1 failed. The run after a36be2f shows
+whether that happens; its record gives the result.
