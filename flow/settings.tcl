@@ -94,7 +94,7 @@ set delay_buffer sky130_fd_sc_hd__clkbuf_2
 set port_early 0.0                ;# ns, port registers ahead of the mean arrival (placement estimate; R5 with 0.3 read 0.597 ns early at sign-off)
 set insertion_limit 3.0
 set trunk_layers met3-met5         ;# root, row and tap nets
-set clock_ndr {met3:met4 0.6 0.6} ;# {layers width spacing} for root and row nets; empty: minimum width (trial: runs/r6_ndr_trial.rst)
+set clock_ndr {}                   ;# {layers width spacing} for root and row nets, such as {met3:met4 0.6 0.6}; empty: minimum width (trial and its DRT-0206 stop: runs/r6_ndr_trial.rst)
 
 # REPAIR
 set setup_margin 0.0
