@@ -59,10 +59,32 @@ worst ``slew_max`` over each net's input pins):
 Reading: the rule takes 0.21 ns off the worst insertion, 0.45 ns off the worst SRAM clock pin and
 brings the port registers within the spread limit, but the worst insertion is still 0.23 ns over
 3.0 ns, and the root nets' slew is not better: the wider wire's lower resistance is paid back in
-area capacitance on the root nets, which carry the largest loads. The rule is kept in the flow
-(``clock_ndr {met3:met4 0.6 0.6}``) from commit a36be2f.
+area capacitance on the root nets, which carry the largest loads. The rule was set in the flow
+(``clock_ndr {met3:met4 0.6 0.6}``) at commit a36be2f and taken on through the later stages.
 
-Risk carried into the later stages: the ECO stage, the second repair round, the ECO revision's
-stages and route_clean reroute nets by incremental global route. A root or row net that one of them
-reroutes meets the rule in the global router, where attempt 1 failed. The run after a36be2f shows
-whether that happens; its record gives the result.
+Later stages with the rule (attempt 2 continued)
+------------------------------------------------
+
+The same database taken on through the ECO stage (flow/eco.tcl), fill and the second repair round
+(flow/fix.tcl) with the flow of a36be2f:
+
+- ECO stage: 184 cells added, 845 nets rerouted; the diode repair's own incremental route left
+  1,341 flagged guides on 45 nets, then 440 on 16 (cleared by ``clear_congested_guides``, the
+  DRT-0352 fix of 2a853c5); diode rounds 24 -> 3 -> 1 nets; no router violation. No root or row net
+  was rerouted.
+- Second repair round: 390 cells added, 1,584 nets rerouted, none of them a root or row net (all 68
+  nets under the rule kept their wires; 68 = the 66 root and row nets and the two ``ring_clk``
+  nets that the tree stage gives the rule). The detailed route then stopped::
+
+    Error: checkConnectivity break, net clk_row1e0_clk
+    [ERROR DRT-0206] checkConnectivity error.
+    Error: fix.tcl, 124 DRT-0206
+
+  on 44 of the rule's nets, each with pins not visited: the met1 and met2 access pieces at the
+  tap buffers were left apart from the met3 and met4 trunk. The ECO stage's detailed route, on the
+  same nets read from the same kind of database, had kept them whole; the cause inside the router
+  is not found.
+
+Decision: ``clock_ndr`` is empty by default from commit 5697d1d, and run R7 is built without the
+rule. The attempt counts toward the insertion target as measured (3.232 ns at the detailed-route
+stage, 0.23 ns over) and is stopped by the router, not by its figure.
