@@ -84,6 +84,10 @@ The same database taken on through the ECO stage (flow/eco.tcl), fill and the se
   tap buffers were left apart from the met3 and met4 trunk. The ECO stage's detailed route, on the
   same nets read from the same kind of database, had kept them whole; the cause inside the router
   is not found.
+- The second round again, with the rule taken off the 68 nets at the start of the session and
+  their wires kept (a trial script, not committed): the same nets reported pins not visited after
+  the router's first iteration (``clk_root1_0_clk``, ``clk_row1e0_clk`` and others), so the rule's
+  presence in the session is not what breaks them; the trial was stopped there.
 
 Decision: ``clock_ndr`` is empty by default from commit 5697d1d, and run R7 is built without the
 rule. The attempt counts toward the insertion target as measured (3.232 ns at the detailed-route
