@@ -24,6 +24,8 @@ E2    1ecd44b       ECO 1      -4.46       -25.95      not run    0         0   
 E3    1ecd44b       ECO 1      -0.084      -0.29       not run    0         not run    not run   not run
 R5    1ecd44b       fix, GDS   -0.024      -0.09       +0.101     0         0          not run   741,340
 E4    1ecd44b       ECO, GDS   -6.886      -7.34       +0.094     0         5 nwell    not run   742,240
+R6    e5892ef       ECO stage  stopped     stopped     stopped    0         stopped    not run   not run
+R7    5697d1d       fix, GDS   -0.248      -1.879      +0.095     0         0          not run   752,150
 ====  ============  =========  ==========  ==========  =========  ========  =========  ========  ==============
 
 Records: :doc:`p1_place_no_adder_map`, :doc:`p2_place_adder_map`, :doc:`p3_place`, :doc:`p4_place`, :doc:`p5_place`, :doc:`t1_clock_tree_trial` (T1: trial tree, insertion 4.60 ns at global route),
@@ -36,7 +38,11 @@ round on R4's finished database), :doc:`r4_eco_stages` (E2: the ECO stages on R4
 stage is not equivalent, the overflow stage was stopped), :doc:`r5_rebuild` (R5: the first
 ``make signoff`` from a clean checkout, with the second repair round in the chain),
 :doc:`r5_clock_trials` (tree variants on R5's placement at global route), :doc:`r5_eco_stages`
-(E4: both ECO stages on R5 and the ECO revision's sign-off).
+(E4: both ECO stages on R5 and the ECO revision's sign-off), :doc:`r6_repair_trials` (second
+round and local repair trials on R5's databases), :doc:`r7_rebuild` (R6: stopped in the ECO
+stage on DRT-0352; R7: ``make signoff`` with the tree of eight registers a gate),
+:doc:`r6_ndr_trial` (a wide-wire rule on the clock root and row nets, stopped by the router in the
+second repair round).
 
 R1's figures are the sign-off command's, from extracted parasitics; its cell count and area are at
 global route and include the clock tree and the repair buffers, not the taps. R2 is R1 after the
@@ -45,6 +51,7 @@ starts from R1's stitched placement with the flow of 74b87c0; its sign-off figur
 record. R4 is built in one go from synthesis with the flow of 1ecd44b and signed in full with
 ``--record`` (runs/r4_signoff/summary.txt). R5 is built and signed by ``make signoff`` from a
 clean checkout of 1c8a2f6 and signed again with ``--record`` (runs/r5_signoff/summary.txt,
-runs/signoff.csv). Pictures: runs/r5_layout.png, runs/r5_congestion.png, runs/r4_layout.png, runs/r4_congestion.png,
+runs/signoff.csv). R7 is built by ``make signoff`` from a clean checkout, restarted once at the
+tree stage (runs/r7_rebuild.rst). Pictures: runs/r7_layout.png, runs/r7_congestion.png, runs/r5_layout.png, runs/r5_congestion.png, runs/r4_layout.png, runs/r4_congestion.png,
 runs/r2_layout.png, runs/r2_congestion.png, runs/r3_layout.png,
 runs/r3_congestion.png (flow/image.py).
