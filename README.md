@@ -8,28 +8,28 @@ register ring. It is one flat sky130hd block with nine sky130 SRAM macros, clock
 delivered in two revisions: the base, and an ECO revision (delay rounding and an accumulator
 overflow flag) made by two scripted stages on the base's routed database.
 
-![routed layout of R5, cells coloured by unit, clock trunk in red](runs/r5_layout.png)
+![routed layout of R7, cells coloured by unit, clock trunk in red](runs/r7_layout.png)
 
-Neither revision is **signed off**, and release 1.0 is not made. The figures below come from run
-R5, the first `make signoff` from a clean checkout (commit 1c8a2f6, in one go: the base to GDS,
-the ECO revision on it, both sign-offs, the own checks and the views; runs/r5_rebuild.rst), and
-from run E4, the ECO stages inside it (runs/r5_eco_stages.rst). On the base the sign-off command
-passes 26 checks, among them equivalence, bench, coverage, mutants, gate simulation, crossings,
-routing, antennas, DRC, LVS, the power grid and IR drop. Open on both revisions: setup at the slow
-corner by 0.024 ns (base) and 6.886 ns (ECO revision, whose overflow stage runs no repair on its new nets), slew and capacitance, port-register skew, clock-pin slew at tt, and the clock
-insertion delay, and on the ECO revision five DRC faults, fixed in the flow since but not yet in
-a full run (see Status and signoff/pending). The flow and scripts have moved on since 1c8a2f6
-(the tree with eight registers a gate, the ECO stages' refill, the make signoff fixes); no full
-run has those yet.
+Neither revision is **signed off**, and release 1.0 is not made. The base revision's figures come
+from run R7, `make signoff` from a clean checkout with the flow of commit 5697d1d (started at
+a36be2f and restarted once at the tree stage in the same build folder, the earlier stages kept by
+their input hashes; runs/r7_rebuild.rst). On the base the sign-off command passes 26 checks,
+among them equivalence, bench, coverage, mutants, gate simulation, crossings, routing, antennas,
+DRC, LVS, the power grid and IR drop; open are setup at the slow corner (-0.248 ns on the SRAM
+read path into the register file), slew, capacitance and five unbuffered input ports, the
+port-register spread (0.541 ns against 0.5 ns), and the clock insertion delay (3.449 ns against
+3.0 ns). The clock-pin slew at tt now passes. The ECO revision's figures are still those of run
+E4 on R5 (runs/r5_eco_stages.rst): R7's own ECO stages were built, but their sign-offs had not
+finished when these figures were written, so no ECO figure here is R7's.
 
 ## Targets
 
-Function figures are the sign-off command's at commit 1ecd44b (RTL unchanged since). Layout and
-timing figures are the sign-off command's on run R5 (base) and run E4 (ECO revision), with
-extracted parasitics (runs/r5_signoff/summary.txt, runs/signoff.csv, runs/r5_eco_stages.rst),
-unless a row names another run. Runs are listed in runs/runs.rst.
+Function figures are the sign-off command's at commit 1ecd44b (RTL unchanged since; R7's run
+repeats them). Layout and timing figures are the sign-off command's on run R7 (base, flow of
+5697d1d) and run E4 (ECO revision, on R5), with extracted parasitics (runs/r7_rebuild.rst,
+runs/r5_eco_stages.rst), unless a row names another run. Runs are listed in runs/runs.rst.
 
-| target | specification | base revision (R5) | ECO revision (E4) |
+| target | specification | base revision (R7) | ECO revision (E4) |
 |---|---|---|---|
 | function: records bit-exact against the model | every bench run passes | met: every run on the RTL and on both netlists | met: every run on the patched RTL and on the ECO netlists |
 | burst time, eight full-span iterations | at most 5,000 cycles | 4,537 cycles | 4,537 cycles |
@@ -39,20 +39,20 @@ unless a row names another run. Runs are listed in runs/runs.rst.
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (first draw), 30 of 30 and 18 of 20 (second) | 30 of 30 and 19 of 20 (first draw) |
 | equivalence | netlist equal to the RTL | met | met: each stage against its patched RTL |
 | instances per ECO | at most 300 added, removed or moved | not applicable | met: rounding 84 (60 added, 24 removed), overflow 101 by the command (87 added, 22 removed) |
-| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | not met: -0.024 ns, 5 endpoints at the solver's multiplier, TNS -0.092 ns | not met: -6.886 ns, 6 endpoints into the new flop u_correlator/wrapped; -0.031 ns after the rounding stage alone |
-| hold, every corner | slack at least 0 | met, +0.101 ns worst, both modes | met, +0.094 ns |
-| clock insertion to every flop and macro clock pin | at most 3.0 ns | not met: 3.408 ns at ss_100C_1v60, mean 2.780 ns (own script) | not met: 3.410 ns, mean 2.782 ns (own script) |
-| port registers against the mean clock arrival | within 0.5 ns (sign-off bar) | not met: 0.597 ns, 3 of 175 registers | not met: 0.599 ns, 3 of 175 |
-| clock-pin slew at tt_025C_1v80 | at most 150 ps (sign-off bar) | not met: 163.8 ps on 40 clk pins | not met: 163.8 ps on 30 clk pins |
+| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | not met: -0.248 ns, 17 endpoints, TNS -1.879 ns; worst u_rep's SRAM read into u_regs (R5: -0.024 ns) | not met: -6.886 ns, 6 endpoints into the new flop u_correlator/wrapped; -0.031 ns after the rounding stage alone |
+| hold, every corner | slack at least 0 | met, +0.095 ns worst, both modes | met, +0.094 ns |
+| clock insertion to every flop and macro clock pin | at most 3.0 ns | not met: 3.449 ns at ss_100C_1v60, mean 2.853 ns (own script) | not met: 3.410 ns, mean 2.782 ns (own script) |
+| port registers against the mean clock arrival | within 0.5 ns (sign-off bar) | not met: 0.541 ns, 9 of 175 registers | not met: 0.599 ns, 3 of 175 |
+| clock-pin slew at tt_025C_1v80 | at most 150 ps (sign-off bar) | met | not met: 163.8 ps on 30 clk pins |
 | port budgets (5.3, 6.7, 6.0, 16 ns) | as the limits give | constrained; the sdc check passes | constrained; the sdc check passes |
-| outline | about 1.4:1 at 44% | core 3,128.0 x 2,233.1 um (1.401:1), 44.02% at the floorplan | same outline (frozen) |
+| outline | about 1.4:1 at 44% | core 3,128.0 x 2,233.1 um (1.401:1), 44.03% at the floorplan | same outline (frozen) |
 | pin edges | samples and stamp west, results east, ring north, clock and scan south | held by the floorplan check | frozen |
 | routing layers | signals met1 to met5, grid met4 and met5 | 0 router violations, 0 DRC violations, LVS clean | 0 router violations, LVS clean; DRC fails: 5 nwell.2a gaps where the sweep removed cells (fixed in the flow since, see Status) |
-| slew and capacitance | 1 ns slew, Liberty capacitance | not met: 174 slew and 22 capacitance pins at ss | not met: 315 slew and 41 capacitance pins at ss |
+| slew and capacitance | 1 ns slew, Liberty capacitance | not met: 185 slew and 3 capacitance pins at ss (worst 2.063 ns); 5 input ports without a buffer | not met: 315 slew and 41 capacitance pins at ss |
 | antennas | no violation | met: 0 nets | met: 0 nets |
-| static IR drop | within 3% per rail | passes at 125.6 mW | passes at 125.6 mW |
-| scan | full scan, 8 chains | 8 chains (7 on clk, 1 on ring_clk) shift correctly | 8 chains shift correctly with the new flops (857 to 264 flops) |
-| control outputs after reset | never unknown | none unknown (Icarus, four-state) | not run on the ECO RTL |
+| static IR drop | within 3% per rail | passes at 129.5 mW | passes at 125.6 mW |
+| scan | full scan, 8 chains | 8 chains (7 on clk, 1 on ring_clk) shift correctly (R7) | 8 chains shift correctly with the new flops (857 to 264 flops) |
+| control outputs after reset | never unknown | none unknown (Icarus, four-state; R7) | not run on the ECO RTL |
 | size | about 38,000 cells planned | 76,035 cells at synthesis (two lanes) | 75,245 cells at synthesis of the patched RTL |
 
 ## RTL freeze
@@ -86,41 +86,56 @@ Closed:
   (doc/design_review.rst).
 - Bit-exact reference model and the twelve generated cases; the RTL of every unit at full size,
   frozen at c029c96 with the changes listed under RTL freeze.
-- Every bench run passes on the RTL of 1ecd44b and on R5's netlists, with the throughput inside
+- Every bench run passes on the RTL of 1ecd44b and on R7's netlists, with the throughput inside
   its limits, and coverage and mutant scores above their bars.
-- The flow from synthesis to GDS in one go (run R5): scan insertion and stitching, designed
+- The flow from synthesis to GDS (runs R5 and R7): scan insertion and stitching, designed
   floorplan and grid, a clock tree built by script, global and detailed route, diode rounds, a
   repair stage on the routed database and a second repair round from the finished database's own
-  extraction, fill and GDS, with 0 router violations, 0 antenna nets, DRC and LVS clean. The run
-  repeats R4 and R4F step for step at the pinned thread counts.
-- The scan shift simulation passes on all eight chains of R5.
+  extraction, fill and GDS, with 0 router violations, 0 antenna nets, DRC and LVS clean. The runs
+  repeat step for step at the pinned thread counts (R7's detailed route equals R6's). Guides that
+  an incremental global route or a diode repair leaves flagged as congested are written again
+  without the flag before each detailed route, since the router refuses them (DRT-0352, which
+  stopped R6).
+- The clock-pin slew at tt_025C_1v80 (R7, eight registers a clock gate).
+- The scan shift simulation passes on all eight chains of R7.
 - The ECO revision: its specification, model, cases, RTL patches and bench patch (eco/), and the
   two ECO stages on the base's routed database (run E4 on R5: 84 and 101 instances, both equivalent to their patched RTL, frozen checks pass, every bench and gate-level run passes, the delay split keeps 4.227 ns of setup slack after the rounding stage, views of both revisions build).
 
 Open (each with its figure in signoff/pending):
 
-- Setup misses by 0.024 ns at ss_100C_1v60 on 5 endpoints at the solver's multiplier (R5).
-- Clock insertion delay is 3.408 ns against 3.0 ns (R5). Trunk fanouts, roots, lift buffers and
-  layers (runs/r3_clock_trials.rst), trunk repeaters and a tree without the tap level
-  (runs/r5_clock_trials.rst) each missed. Eight registers a clock gate read 3.136 ns at global
-  route, the best figure so far, and take the tt clock-pin slew misses from 233 to 20 pins there;
-  flow/settings.tcl now builds that tree, which no full run has yet.
+- Setup misses by 0.248 ns at ss_100C_1v60 on 17 endpoints (R7), worst on the read of ``u_rep``'s
+  SRAM (fall-edge launch) into ``u_regs/acc_rdata``: the SRAM taps clock the macro 0.95 ns ahead
+  of the capture register, and the data crosses the block on five wire repeaters. The second
+  repair round reads +0.04 ns there with the flow's RC, so its extraction is about 0.29 ns
+  optimistic on this path (runs/r7_rebuild.rst).
+- Clock insertion delay is 3.449 ns against 3.0 ns (R7; R5 3.408 ns). Trunk fanouts, roots, lift
+  buffers and layers (runs/r3_clock_trials.rst), trunk repeaters and a tree without the tap level
+  (runs/r5_clock_trials.rst) each missed; eight registers a gate read 3.182 ns at global route but
+  3.449 ns at the sign-off RC. A 0.6 um rule on the root and row nets read 3.232 ns at detailed
+  route and brought the port spread to 0.379 ns, but the second repair round's router then broke
+  44 of those nets (DRT-0206), so the rule is off (runs/r6_ndr_trial.rst).
 - The ECO revision misses setup by 6.886 ns on 6 endpoints into the overflow stage's new flop
   ``u_correlator/wrapped`` (E4): the stage places and routes its new cells without any repair, so
-  the OR of the twelve accumulators' wrap flags runs on unbuffered long nets. The stage needs a
-  local repair of its own nets within the 300-instance budget (it uses 101). After the rounding
-  stage alone setup reads -0.031 ns.
+  the OR of the twelve accumulators' wrap flags runs on unbuffered long nets. After the rounding
+  stage alone setup reads -0.031 ns. The ECO stages now run a local repair of their own nets
+  (flow/local_repair.tcl; +6.05 ns on ``wrapped`` in a trial on R5's rounding database,
+  runs/r6_repair_trials.rst); R7's ECO stages ran with it, and their sign-off figures are not in
+  yet.
 - The ECO revision's GDS (E4) breaks nwell.2a five times, where the sweep removed cells and the
   stage's fill left two- and three-site gaps. flow/eco_fill.tcl now fills each stage's database
   again in a session of its own; on a copy of E4's overflow database refilled that way, DRC and LVS pass
-  (runs/e4_signoff/summary_refill_drc_lvs.txt). No ECO stage has run with it in its chain yet.
-- Port registers sit 0.597 ns from the mean, and 40 clk pins read up to 163.8 ps of slew at
-  tt_025C_1v80 (R5).
-- Slew over 1 ns on 174 pins and capacitance on 22 at ss (R5), worst behind repair wire buffers
-  in u_capture. The second repair round reads the sign-off RC, but its ``repair_design`` judges the
-  nets it changes with wire-load models (EST-0027), so its buffers on long nets come out too weak
-  (runs/r5_rebuild.rst); ``scan_out[7]`` reads 2.04 ns at tt.
-- ``make signoff`` from the clean checkout (R5) ran every check; its floorplan check found no
+  (runs/e4_signoff/summary_refill_drc_lvs.txt). R7's ECO stages ran with it in their chain; their DRC result is not in yet.
+- Port registers sit 0.541 ns from the mean, 9 of 175 over 0.5 ns (R7; R5 0.597 ns).
+- Slew over 1 ns on 185 pins and capacitance on 3 SRAM data-out pins at ss (R7; R5 174 and 22),
+  worst 2.063 ns at ``u_capture/wire22772/A``. The second repair round reads the sign-off RC,
+  but its ``repair_design`` judges the nets it changes with wire-load models (EST-0027), so its
+  buffers on long nets come out too weak (runs/r5_rebuild.rst).
+- Five input ports (``ring_in_data[1]``, ``[5]``, ``[7]``, ``ring_rst_n``, ``scan_in[5]``) drive
+  logic with no buffer between (R7): the flow has no port-buffer step.
+- R7's ``make signoff`` signed the base (26 checks pass; its record group failed on power
+  129.49 mW and 2,816 excepted endpoints against R5's recorded 125.6 mW and 2,716, which a run with
+  ``--record`` rewrites) and built both ECO stages on R7; the ECO sign-offs had not finished when
+  this was written. Earlier, ``make signoff`` from the clean checkout (R5) ran every check; its floorplan check found no
   placed database (fixed since), its base sign-off failed only on a stale pending row for
   antennas (removed since), and its two ECO sign-offs failed: the rounding stage on checks that belong to the ECO revision (rtl, gatesim, power, ir, drc, lvs; now left out of that stage's run) and the overflow stage by running out of memory beside the views (the two now run one after the other). The overflow stage signed again on its own with `--record` gives `SIGNOFF FAIL bre-eco: 26 passed; failed: drc; open: slack, clocks, electrical` (runs/r5_eco_stages.rst).
 - The cell count is twice the plan's estimate (doc/plan.rst, Size).
@@ -129,13 +144,15 @@ Open (each with its figure in signoff/pending):
   revision corrects it.
 - Mutant survivors that stand, with their arguments, are in doc/verification.rst.
 - Release 1.0 is not tagged, since neither revision passes sign-off.
+- The README's figures come from R7 (flow of 5697d1d) and E4; later commits change only records,
+  pending rows and this file.
 
 
 ## Releases
 
 None yet. Release 1.0 is to be the commit whose `make signoff` from a clean checkout gives SIGNOFF
 PASS on both revisions (or only misses that three well-founded attempts have missed), tagged
-`v1.0`, with `signoff run --release` on both configurations recorded here. At 1c8a2f6 both
+`v1.0`, with `signoff run --release` on both configurations recorded here. At 5697d1d (R7) both
 revisions are open on setup, slew and capacitance and the clock classes, so no tag is made and the
 release run is not made.
 
