@@ -58,8 +58,11 @@ extracted parasitics:
 ``SIGNOFF FAIL bre (not signed off): 26 passed; failed: record; open: slack, clocks, electrical``
 
 The record group failed on two figures that moved since R5's record (power 125.6 -> 129.49 mW,
-excepted endpoints 2,716 -> 2,816); the run with ``--record`` that follows it writes them
-(runs/r7_signoff/summary.txt when it finished, else see the README).
+excepted endpoints 2,716 -> 2,816). Signed again on the same database with ``--record``
+(``signoff run signoff/bre.toml -j 6 -D run=build/flow --record``, runs/r7_signoff/summary.txt,
+runs/signoff.csv):
+
+``SIGNOFF OPEN bre (not signed off): 26 passed; open: slack, clocks, electrical``
 
 =======================================  ==================  ==================
 check                                    R5                  R7
