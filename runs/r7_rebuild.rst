@@ -133,3 +133,35 @@ Reading:
   (3.182 ns in runs/r5_clock_trials.rst) did not hold at the sign-off RC.
 
 Pictures (flow/image.py on R7's run folder): runs/r7_layout.png, runs/r7_congestion.png.
+
+ECO revision on R7 (run E5)
+---------------------------
+
+Both ECO stages ran on R7's routed database inside the same ``make signoff`` (3,489 s), with the
+stages' local repair and refill in the chain. The rounding stage added 60 cells and removed 24
+(84 instances); the overflow stage counts 125 by the sign-off command. Own checks: the delay
+split keeps 4.511 ns of setup slack at ss after the rounding stage (``make eco-slack``), the scan
+shift passes on the ECO database, clock insertion 3.452 ns (fail, as the base).
+
+The sign-off command on the overflow stage's database (build/signoff_all/bre-eco-overflow):
+
+``SIGNOFF FAIL bre-eco (not signed off): 27 passed; failed: record; open: slack, clocks, electrical``
+
+=======================================  ==================  ==================
+check                                    E4 (on R5)          E5 (on R7)
+=======================================  ==================  ==================
+setup, func, ss_100C_1v60                -6.886 ns, 6 ep.    -0.311 ns, 19 ep.
+setup TNS                                -7.34 ns            -2.632 ns
+hold                                     +0.094 ns           +0.096 ns
+slew / capacitance pins (ss)             315 / 41            237 / 7
+port registers from the mean             0.599 ns            0.547 ns
+DRC                                      5 nwell.2a          pass
+LVS, frozen, equivalence, bench          pass                pass
+=======================================  ==================  ==================
+
+The worst setup path is the base's (``u_rep/u_sram/dout0[2]`` to ``u_regs/acc_rdata[2]``); the
+overflow stage's ``u_correlator/wrapped`` is not among the misses. Its new nets are the worst
+electrical pins (``u_correlator/overflow_cell2/A`` 3.613 ns; ``wrapped`` Q 248.6 fF against
+102.5 fF). The record group fails on figures that moved since E4's record (setup, power,
+excepted endpoints, ECO instances 101 -> 125). The rounding stage's sign-off and the views ran
+after these figures were taken and are not recorded here.

@@ -26,6 +26,7 @@ R5    1ecd44b       fix, GDS   -0.024      -0.09       +0.101     0         0   
 E4    1ecd44b       ECO, GDS   -6.886      -7.34       +0.094     0         5 nwell    not run   742,240
 R6    e5892ef       ECO stage  stopped     stopped     stopped    0         stopped    not run   not run
 R7    5697d1d       fix, GDS   -0.248      -1.879      +0.095     0         0          not run   752,150
+E5    5697d1d       ECO, GDS   -0.311      -2.632      +0.096     0         0          not run   753,250
 ====  ============  =========  ==========  ==========  =========  ========  =========  ========  ==============
 
 Records: :doc:`p1_place_no_adder_map`, :doc:`p2_place_adder_map`, :doc:`p3_place`, :doc:`p4_place`, :doc:`p5_place`, :doc:`t1_clock_tree_trial` (T1: trial tree, insertion 4.60 ns at global route),
@@ -40,7 +41,8 @@ stage is not equivalent, the overflow stage was stopped), :doc:`r5_rebuild` (R5:
 :doc:`r5_clock_trials` (tree variants on R5's placement at global route), :doc:`r5_eco_stages`
 (E4: both ECO stages on R5 and the ECO revision's sign-off), :doc:`r6_repair_trials` (second
 round and local repair trials on R5's databases), :doc:`r7_rebuild` (R6: stopped in the ECO
-stage on DRT-0352; R7: ``make signoff`` with the tree of eight registers a gate),
+stage on DRT-0352; R7: ``make signoff`` with the tree of eight registers a gate; E5: the ECO
+stages on R7 inside it),
 :doc:`r6_ndr_trial` (a wide-wire rule on the clock root and row nets, stopped by the router in the
 second repair round).
 

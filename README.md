@@ -18,39 +18,42 @@ among them equivalence, bench, coverage, mutants, gate simulation, crossings, ro
 DRC, LVS, the power grid and IR drop; open are setup at the slow corner (-0.248 ns on the SRAM
 read path into the register file), slew, capacitance and five unbuffered input ports, the
 port-register spread (0.541 ns against 0.5 ns), and the clock insertion delay (3.449 ns against
-3.0 ns). The clock-pin slew at tt now passes. The ECO revision's figures are still those of run
-E4 on R5 (runs/r5_eco_stages.rst): R7's own ECO stages were built, but their sign-offs had not
-finished when these figures were written, so no ECO figure here is R7's.
+3.0 ns). The clock-pin slew at tt now passes. The ECO revision's figures come from run E5, the
+two ECO stages built on R7 inside the same ``make signoff``: its sign-off passes 27 checks,
+among them frozen, equivalence, bench, DRC (the nwell gaps of E4 are gone) and LVS, and is open on
+setup (-0.311 ns, the base's SRAM read path; the overflow stage's own -6.886 ns of E4 is gone),
+slew and capacitance, and the port spread; its record group fails on figures that moved since
+E4's record. The rounding stage's own sign-off had not finished when these figures were written.
 
 ## Targets
 
 Function figures are the sign-off command's at commit 1ecd44b (RTL unchanged since; R7's run
 repeats them). Layout and timing figures are the sign-off command's on run R7 (base, flow of
-5697d1d) and run E4 (ECO revision, on R5), with extracted parasitics (runs/r7_rebuild.rst,
-runs/r5_eco_stages.rst), unless a row names another run. Runs are listed in runs/runs.rst.
+5697d1d) and run E5 (ECO revision, on R7), with extracted parasitics (runs/r7_rebuild.rst),
+unless a row names another run. Runs are listed in runs/runs.rst.
 
-| target | specification | base revision (R7) | ECO revision (E4) |
+| target | specification | base revision (R7) | ECO revision (E5) |
 |---|---|---|---|
 | function: records bit-exact against the model | every bench run passes | met: every run on the RTL and on both netlists | met: every run on the patched RTL and on the ECO netlists |
 | burst time, eight full-span iterations | at most 5,000 cycles | 4,537 cycles | 4,537 cycles |
 | iteration time | at most 600 cycles | 568 cycles | 568 cycles |
 | ECO changes visible in the sustained run | rounding_changed and overflow_flagged at least 1 | not applicable | met: rounding_changed 1, overflow_flagged 1 |
 | line and branch coverage | at least 90% | 99.2% and 99.2% | 99.2% and 99.2% |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (first draw), 30 of 30 and 18 of 20 (second) | 30 of 30 and 19 of 20 (first draw) |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (first draw), 30 of 30 and 18 of 20 (second) | passes (E5; E4: 30 of 30 and 19 of 20, first draw) |
 | equivalence | netlist equal to the RTL | met | met: each stage against its patched RTL |
-| instances per ECO | at most 300 added, removed or moved | not applicable | met: rounding 84 (60 added, 24 removed), overflow 101 by the command (87 added, 22 removed) |
-| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | not met: -0.248 ns, 17 endpoints, TNS -1.879 ns; worst u_rep's SRAM read into u_regs (R5: -0.024 ns) | not met: -6.886 ns, 6 endpoints into the new flop u_correlator/wrapped; -0.031 ns after the rounding stage alone |
-| hold, every corner | slack at least 0 | met, +0.095 ns worst, both modes | met, +0.094 ns |
-| clock insertion to every flop and macro clock pin | at most 3.0 ns | not met: 3.449 ns at ss_100C_1v60, mean 2.853 ns (own script) | not met: 3.410 ns, mean 2.782 ns (own script) |
-| port registers against the mean clock arrival | within 0.5 ns (sign-off bar) | not met: 0.541 ns, 9 of 175 registers | not met: 0.599 ns, 3 of 175 |
-| clock-pin slew at tt_025C_1v80 | at most 150 ps (sign-off bar) | met | not met: 163.8 ps on 30 clk pins |
+| instances per ECO | at most 300 added, removed or moved | not applicable | met: rounding 84 (60 added, 24 removed), overflow 125 by the command |
+| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | not met: -0.248 ns, 17 endpoints, TNS -1.879 ns; worst u_rep's SRAM read into u_regs (R5: -0.024 ns) | not met: -0.311 ns, 19 endpoints, TNS -2.632 ns, the base's SRAM read path into u_regs (E4: -6.886 ns into u_correlator/wrapped) |
+| hold, every corner | slack at least 0 | met, +0.095 ns worst, both modes | met, +0.096 ns |
+| clock insertion to every flop and macro clock pin | at most 3.0 ns | not met: 3.449 ns at ss_100C_1v60, mean 2.853 ns (own script) | not met: 3.452 ns, mean 2.856 ns (own script) |
+| port registers against the mean clock arrival | within 0.5 ns (sign-off bar) | not met: 0.541 ns, 9 of 175 registers | not met: 0.547 ns, 9 of 175 |
+| clock-pin slew at tt_025C_1v80 | at most 150 ps (sign-off bar) | met | met |
 | port budgets (5.3, 6.7, 6.0, 16 ns) | as the limits give | constrained; the sdc check passes | constrained; the sdc check passes |
 | outline | about 1.4:1 at 44% | core 3,128.0 x 2,233.1 um (1.401:1), 44.03% at the floorplan | same outline (frozen) |
 | pin edges | samples and stamp west, results east, ring north, clock and scan south | held by the floorplan check | frozen |
-| routing layers | signals met1 to met5, grid met4 and met5 | 0 router violations, 0 DRC violations, LVS clean | 0 router violations, LVS clean; DRC fails: 5 nwell.2a gaps where the sweep removed cells (fixed in the flow since, see Status) |
-| slew and capacitance | 1 ns slew, Liberty capacitance | not met: 185 slew and 3 capacitance pins at ss (worst 2.063 ns); 5 input ports without a buffer | not met: 315 slew and 41 capacitance pins at ss |
+| routing layers | signals met1 to met5, grid met4 and met5 | 0 router violations, 0 DRC violations, LVS clean | 0 router violations, DRC and LVS clean |
+| slew and capacitance | 1 ns slew, Liberty capacitance | not met: 185 slew and 3 capacitance pins at ss (worst 2.063 ns); 5 input ports without a buffer | not met: 237 slew and 7 capacitance pins at ss (worst u_correlator/overflow_cell2/A 3.613 ns); the base's 5 unbuffered input ports |
 | antennas | no violation | met: 0 nets | met: 0 nets |
-| static IR drop | within 3% per rail | passes at 129.5 mW | passes at 125.6 mW |
+| static IR drop | within 3% per rail | passes at 129.5 mW | passes at 129.5 mW |
 | scan | full scan, 8 chains | 8 chains (7 on clk, 1 on ring_clk) shift correctly (R7) | 8 chains shift correctly with the new flops (857 to 264 flops) |
 | control outputs after reset | never unknown | none unknown (Icarus, four-state; R7) | not run on the ECO RTL |
 | size | about 38,000 cells planned | 76,035 cells at synthesis (two lanes) | 75,245 cells at synthesis of the patched RTL |
@@ -99,7 +102,7 @@ Closed:
 - The clock-pin slew at tt_025C_1v80 (R7, eight registers a clock gate).
 - The scan shift simulation passes on all eight chains of R7.
 - The ECO revision: its specification, model, cases, RTL patches and bench patch (eco/), and the
-  two ECO stages on the base's routed database (run E4 on R5: 84 and 101 instances, both equivalent to their patched RTL, frozen checks pass, every bench and gate-level run passes, the delay split keeps 4.227 ns of setup slack after the rounding stage, views of both revisions build).
+  two ECO stages on the base's routed database (run E5 on R7: 84 and 125 instances; the ECO revision's sign-off passes equivalence, frozen, bench and gate-level checks, DRC and LVS; the delay split keeps 4.511 ns of setup slack after the rounding stage by the project's own script; the scan shift passes on the ECO database). E4 on R5 built the views of both revisions; E5's views were still building when this was written.
 
 Open (each with its figure in signoff/pending):
 
@@ -114,17 +117,13 @@ Open (each with its figure in signoff/pending):
   3.449 ns at the sign-off RC. A 0.6 um rule on the root and row nets read 3.232 ns at detailed
   route and brought the port spread to 0.379 ns, but the second repair round's router then broke
   44 of those nets (DRT-0206), so the rule is off (runs/r6_ndr_trial.rst).
-- The ECO revision misses setup by 6.886 ns on 6 endpoints into the overflow stage's new flop
-  ``u_correlator/wrapped`` (E4): the stage places and routes its new cells without any repair, so
-  the OR of the twelve accumulators' wrap flags runs on unbuffered long nets. After the rounding
-  stage alone setup reads -0.031 ns. The ECO stages now run a local repair of their own nets
-  (flow/local_repair.tcl; +6.05 ns on ``wrapped`` in a trial on R5's rounding database,
-  runs/r6_repair_trials.rst); R7's ECO stages ran with it, and their sign-off figures are not in
-  yet.
-- The ECO revision's GDS (E4) breaks nwell.2a five times, where the sweep removed cells and the
-  stage's fill left two- and three-site gaps. flow/eco_fill.tcl now fills each stage's database
-  again in a session of its own; on a copy of E4's overflow database refilled that way, DRC and LVS pass
-  (runs/e4_signoff/summary_refill_drc_lvs.txt). R7's ECO stages ran with it in their chain; their DRC result is not in yet.
+- The ECO revision (E5 on R7) misses setup by 0.311 ns on 19 endpoints, on the base's SRAM read
+  path; the overflow stage's new flop ``u_correlator/wrapped``, -6.886 ns in E4, is no longer
+  among the misses with the stages' local repair (flow/local_repair.tcl). Its new nets still miss
+  slew and capacitance (``u_correlator/overflow_cell2/A`` 3.613 ns, ``wrapped`` Q 248.6 fF).
+- E4's nwell.2a gaps are closed: with flow/eco_fill.tcl in the chain, E5's DRC and LVS pass.
+- E5's rounding-stage sign-off (the intermediate database) had not finished when these figures
+  were written; E4's rounding stage read -0.031 ns.
 - Port registers sit 0.541 ns from the mean, 9 of 175 over 0.5 ns (R7; R5 0.597 ns).
 - Slew over 1 ns on 185 pins and capacitance on 3 SRAM data-out pins at ss (R7; R5 174 and 22),
   worst 2.063 ns at ``u_capture/wire22772/A``. The second repair round reads the sign-off RC,
@@ -135,8 +134,10 @@ Open (each with its figure in signoff/pending):
 - R7's ``make signoff`` signed the base (26 checks pass; its record group failed on power
   129.49 mW and 2,816 excepted endpoints against R5's recorded 125.6 mW and 2,716; signed again
   with ``--record``: ``SIGNOFF OPEN bre: 26 passed; open: slack, clocks, electrical``,
-  runs/r7_signoff/summary.txt, runs/signoff.csv) and built both ECO stages on R7; the ECO sign-offs had not finished when
-  this was written. Earlier, ``make signoff`` from the clean checkout (R5) ran every check; its floorplan check found no
+  runs/r7_signoff/summary.txt, runs/signoff.csv) and built both ECO stages on R7 (E5), whose overflow-stage sign-off gives ``SIGNOFF FAIL
+  bre-eco: 27 passed; failed: record; open: slack, clocks, electrical``; the record group fails on
+  figures that moved since E4 (setup, power, excepted endpoints, ECO instances 101 -> 125) and
+  needs a run with ``--record``. Earlier, ``make signoff`` from the clean checkout (R5) ran every check; its floorplan check found no
   placed database (fixed since), its base sign-off failed only on a stale pending row for
   antennas (removed since), and its two ECO sign-offs failed: the rounding stage on checks that belong to the ECO revision (rtl, gatesim, power, ir, drc, lvs; now left out of that stage's run) and the overflow stage by running out of memory beside the views (the two now run one after the other). The overflow stage signed again on its own with `--record` gives `SIGNOFF FAIL bre-eco: 26 passed; failed: drc; open: slack, clocks, electrical` (runs/r5_eco_stages.rst).
 - The cell count is twice the plan's estimate (doc/plan.rst, Size).
@@ -145,7 +146,7 @@ Open (each with its figure in signoff/pending):
   revision corrects it.
 - Mutant survivors that stand, with their arguments, are in doc/verification.rst.
 - Release 1.0 is not tagged, since neither revision passes sign-off.
-- The README's figures come from R7 (flow of 5697d1d) and E4; later commits change only records,
+- The README's figures come from R7 and E5 (flow of 5697d1d); later commits change only records,
   pending rows and this file.
 
 
