@@ -95,7 +95,7 @@ $(FLOW_RUN)/placed.odb: $(FLOW_RUN)/10_repair.odb
 .PHONY: route gds insertion
 SECTIONS_cts = CLOCKS MACROS ROUTING
 SECTIONS_post_cts = REPAIR
-SECTIONS_groute = ROUTING CLOCKS CONGESTION ANTENNAS
+SECTIONS_groute = ROUTING CLOCKS CONGESTION ANTENNAS REPAIR
 SECTIONS_droute = ROUTING CLOCKS ROUTER ANTENNAS
 SECTIONS_eco = REPAIR CLOCKS ROUTING ROUTER ANTENNAS
 SECTIONS_finish = FILL

@@ -82,6 +82,15 @@ foreach inst [$block getInsts] {
 }
 puts "macro input buffers: $macro_inputs"
 
+# INPUT PORTS
+# Every data input meets one buffer at its pin, so that the integrator's driver
+# sees one known load and no logic gate sits on the chip's wire (run R7: five
+# inputs went straight to logic). The clocks get their trees instead, and the
+# scan and test enables, whose case analysis is unset above, are buffered too.
+set port_buffers_before [llength [[ord::get_db_block] getInsts]]
+buffer_ports -inputs -buffer_cell $port_buffer
+puts "input port buffers: [expr {[llength [[ord::get_db_block] getInsts]] - $port_buffers_before}]"
+
 # DESIGN RULES
 estimate_parasitics -placement
 repair_design

@@ -60,6 +60,8 @@ set power_layers {met1 met4 met5}
 # PLACEMENT
 set place_density 0.50
 set correlator_density 40.0       ;# percent, partial blockage over the correlator band
+set window_width 300.0            ;# um, fence of the memory window read above u_der1 (flow/place.tcl)
+set window_height 40.0
 
 # SCAN
 set scan_chains_clk 7             ;# chains 0 to 6
@@ -97,16 +99,17 @@ set trunk_layers met3-met5         ;# root, row and tap nets
 set clock_ndr {}                   ;# {layers width spacing} for root and row nets, such as {met3:met4 0.6 0.6}; empty: minimum width (trial and its DRT-0206 stop: runs/r6_ndr_trial.rst)
 
 # REPAIR
-set setup_margin 0.0
+set setup_margin 0.3              ;# ns, R7 lost 1.0 ns from the tree stage to global route and 0.2 more to sign-off
 set hold_margin 0.1
 set macro_input_buffer sky130_fd_sc_hd__buf_2
 set macro_input_reach 50.0        ;# um, a farther driver gets a buffer at the SRAM pin
+set port_buffer sky130_fd_sc_hd__buf_2   ;# one at each data input port
 set eco_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}   ;# kept out of the routed-database repair
 
 # LOCAL
 # Repair on routed databases: the second round and the ECO stages
 # (flow/local_repair.tcl).
-set fix_setup_margin 0.05         ;# ns, R5's second round read 0.000 in the flow and -0.024 at sign-off
+set fix_setup_margin 0.2          ;# ns, R7's second round read +0.04 in the flow and -0.248 at sign-off
 set local_reach 150.0             ;# um, an ECO cell's input farther from its existing driver gets a buffer there
 set local_buffer sky130_fd_sc_hd__buf_2
 set local_wire_length 600.0       ;# um, longest wire a driver keeps in the local repair
