@@ -60,8 +60,6 @@ set power_layers {met1 met4 met5}
 # PLACEMENT
 set place_density 0.50
 set correlator_density 40.0       ;# percent, partial blockage over the correlator band
-set window_width 300.0            ;# um, fence of the memory window read above u_der1 (flow/place.tcl)
-set window_height 40.0
 
 # SCAN
 set scan_chains_clk 7             ;# chains 0 to 6
