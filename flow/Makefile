@@ -110,7 +110,7 @@ $(FLOW_RUN)/hash/extract: flow/extract.tcl $(FLOW_RUN)/14_droute.odb FORCE
 	$(inputs_hash)
 
 $(FLOW_RUN)/14_droute_slow.spef: $(FLOW_RUN)/hash/extract
-	$(OPENROAD) flow/extract.tcl > $(FLOW_RUN)/logs/extract.log 2>&1 || (tail -20 $(FLOW_RUN)/logs/extract.log; false)
+	EXTRACT_STAGE=14_droute $(OPENROAD) flow/extract.tcl > $(FLOW_RUN)/logs/extract.log 2>&1 || (tail -20 $(FLOW_RUN)/logs/extract.log; false)
 
 $(eval $(call stage,14_droute,eco,15_eco,$(FLOW_RUN)/14_droute_slow.spef))
 $(eval $(call stage,15_eco,finish,15_finish))
@@ -122,13 +122,29 @@ $(eval $(call stage,15_eco,finish,15_finish))
 # slew, and the round took slew misses from 328 to 174 pins, setup at ss from
 # -0.083 to -0.024 ns and antenna nets from 2 to 0 (run R4F).
 SECTIONS_fix = REPAIR LOCAL CLOCKS ROUTING ROUTER ANTENNAS FILL
-$(FLOW_RUN)/hash/fix_extract: flow/fix_extract.tcl $(FLOW_RUN)/15_finish.odb FORCE
+$(FLOW_RUN)/hash/fix_extract: flow/extract.tcl $(FLOW_RUN)/15_finish.odb FORCE
 	$(inputs_hash)
 
 $(FLOW_RUN)/15_finish_slow.spef: $(FLOW_RUN)/hash/fix_extract
-	$(OPENROAD) flow/fix_extract.tcl > $(FLOW_RUN)/logs/fix_extract.log 2>&1 || (tail -20 $(FLOW_RUN)/logs/fix_extract.log; false)
+	EXTRACT_STAGE=15_finish $(OPENROAD) flow/extract.tcl > $(FLOW_RUN)/logs/fix_extract.log 2>&1 || (tail -20 $(FLOW_RUN)/logs/fix_extract.log; false)
 
-$(eval $(call stage,15_finish,fix,final,$(FLOW_RUN)/15_finish_slow.spef flow/local_repair.tcl))
+$(eval $(call stage,15_finish,fix,16_fix,$(FLOW_RUN)/15_finish_slow.spef flow/local_repair.tcl))
+
+# SIGN-OFF ROUND
+# The second round's repeaters are placed from estimates, and its reroute
+# moves the slack again: in run R7 the round read +0.04 ns after its repair
+# and the sign-off -0.248 ns on a path through two of them, while the flow's
+# extraction of the final database read the same -0.248 ns as the sign-off.
+# So the second round's database is extracted once more and repaired by
+# sizing alone, on the extracted parasitics, before the GDS.
+SECTIONS_polish = REPAIR LOCAL ROUTING ROUTER ANTENNAS FILL
+$(FLOW_RUN)/hash/polish_extract: flow/extract.tcl $(FLOW_RUN)/16_fix.odb FORCE
+	$(inputs_hash)
+
+$(FLOW_RUN)/16_fix_slow.spef: $(FLOW_RUN)/hash/polish_extract
+	EXTRACT_STAGE=16_fix $(OPENROAD) flow/extract.tcl > $(FLOW_RUN)/logs/polish_extract.log 2>&1 || (tail -20 $(FLOW_RUN)/logs/polish_extract.log; false)
+
+$(eval $(call stage,16_fix,polish,final,$(FLOW_RUN)/16_fix_slow.spef))
 
 .PHONY: fix
 fix: $(FLOW_RUN)/final.odb

@@ -108,6 +108,7 @@ set eco_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}   ;# kept ou
 # Repair on routed databases: the second round and the ECO stages
 # (flow/local_repair.tcl).
 set fix_setup_margin 0.2          ;# ns, R7's second round read +0.04 in the flow and -0.248 at sign-off
+set polish_setup_margin 0.05      ;# ns, sizing on the second round's extraction (flow/polish.tcl)
 set local_reach 150.0             ;# um, an ECO cell's input farther from its existing driver gets a buffer there
 set local_buffer sky130_fd_sc_hd__buf_2
 set local_wire_length 600.0       ;# um, longest wire a driver keeps in the local repair

@@ -58,6 +58,31 @@ started the router's congestion iterations again (a stack taken at 50 minutes:
   [ERROR GRT-0183] Net u_solver/net13480: heap underflow during 3D maze routing.
   Error: groute.tcl, 50 GRT-0183
 
+Trial after global placement (flow of 89a1e73, fence script not committed)
+-------------------------------------------------------------------------
+
+The third attempt kept R7's global placement and moved the read's cells into the same fence
+afterwards (337 cells on R7's placement, which holds the placer's own repair buffers on those
+nets), for the legalizer to keep them there; the repair, tree, post-tree and global-route stages
+then ran as in the flow. Judged at global route, against R9 (89a1e73 on R7's placement without
+the fence), with the placement estimate and propagated clocks at ss_100C_1v60:
+
+=========================================  ===================  ===================
+figure                                     fence after placing  R9, no fence
+=========================================  ===================  ===================
+global route wirelength                    6,828 mm             about 6,250 mm
+global route extra iterations              18                   12
+worst acc_rdata setup, estimate            +0.43 ns             +0.55 ns
+its data arrival / required                13.12 / 13.55 ns     13.74 / 14.29 ns
+=========================================  ===================  ===================
+
+The read arrives 0.6 ns earlier in the fence, but the fence's clock arrives 0.74 ns earlier too:
+the capture register in the north-east had the later clock, which gave this half-period path
+0.95 ns in R7. A fence near the macros gains nothing on this path without a later clock there.
+
 Verdict: the fence is taken out again (89a1e73); the port buffers and the margins stay and go
-into R9 on R7's placement. The fence's cause stands (the half-period read crossing the die), but a
-fence in the global placement moves too much else.
+into R9 on R7's placement. The flow's own extraction of R7's final database reads the path at
+-0.248 ns, as the sign-off does; the second repair round had read +0.04 ns before its local
+stage put three more repeaters on it (wire22760 on the macro's output, wire22726 and wire22725,
+the last driving 381 fF; none of them is in the finished database that the round starts from),
+which is the cause that the sign-off round of the next flow addresses.
