@@ -1,5 +1,6 @@
 source flow/open.tcl
 source flow/route_procs.tcl
+source flow/eco_procs.tcl
 source flow/local_repair.tcl
 open_stage 15_finish
 

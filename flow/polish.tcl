@@ -1,5 +1,6 @@
 source flow/open.tcl
 source flow/route_procs.tcl
+source flow/eco_procs.tcl
 open_stage 16_fix
 
 # SIGN-OFF ROUND
