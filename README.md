@@ -24,6 +24,12 @@ among them frozen, equivalence, bench, DRC (the nwell gaps of E4 are gone) and L
 setup (-0.311 ns, the base's SRAM read path; the overflow stage's own -6.886 ns of E4 is gone),
 slew and capacitance, and the port spread; its record group fails on figures that moved since
 E4's record. The rounding stage's own sign-off had not finished when these figures were written.
+Since R7 the flow has a buffer at every data input port and a sign-off round (sizing alone on the
+extraction of the second repair round's result, flow/polish.tcl). The round took a copy of R7's
+final database from -0.248 ns to +0.027 ns of setup at the sign-off command (run R7S). R9, the
+first build with both (on R7's placement, with 0.3 ns setup margins), was not signed: its routed
+rounds read 0.4 to 0.7 ns worse than R7's, and its sign-off round had not finished when this was
+written (runs/r9_rebuild.rst).
 
 ## Targets
 
@@ -95,7 +101,10 @@ Closed:
   floorplan and grid, a clock tree built by script, global and detailed route, diode rounds, a
   repair stage on the routed database and a second repair round from the finished database's own
   extraction, fill and GDS, with 0 router violations, 0 antenna nets, DRC and LVS clean. The runs
-  repeat step for step at the pinned thread counts (R7's detailed route equals R6's). Guides that
+  repeat step for step at the pinned thread counts (R7's detailed route equals R6's). Since
+  28a9675 the repair stage buffers every data input port, and since c4749df a sign-off round
+  sizes cells on the extraction of the second round's result (R7S: setup -0.248 -> +0.027 ns at
+  the sign-off command on a copy of R7). Guides that
   an incremental global route or a diode repair leaves flagged as congested are written again
   without the flag before each detailed route, since the router refuses them (DRT-0352, which
   stopped R6).
@@ -109,8 +118,13 @@ Open (each with its figure in signoff/pending):
 - Setup misses by 0.248 ns at ss_100C_1v60 on 17 endpoints (R7), worst on the read of ``u_rep``'s
   SRAM (fall-edge launch) into ``u_regs/acc_rdata``: the SRAM taps clock the macro 0.95 ns ahead
   of the capture register, and the data crosses the block on five wire repeaters. The second
-  repair round reads +0.04 ns there with the flow's RC, so its extraction is about 0.29 ns
-  optimistic on this path (runs/r7_rebuild.rst).
+  repair round reads +0.04 ns there before its local pass puts three repeaters on the path; the
+  flow's extraction of the final database reads the sign-off figure exactly. The sign-off round
+  closes it on a copy of R7 (+0.027 ns, R7S); in R9 it left -0.34 ns by the flow's estimate on
+  the stamp input path after routed rounds that lost 0.4 to 0.7 ns (runs/r9_rebuild.rst). A fence
+  for the read above the replica macros (R8) pulled other units with it and stopped the global
+  router, and placed after global placement it gained nothing, since the clock arrives earlier
+  there (runs/r8_window_fence.rst).
 - Clock insertion delay is 3.449 ns against 3.0 ns (R7; R5 3.408 ns). Trunk fanouts, roots, lift
   buffers and layers (runs/r3_clock_trials.rst), trunk repeaters and a tree without the tap level
   (runs/r5_clock_trials.rst) each missed; eight registers a gate read 3.182 ns at global route but
@@ -130,7 +144,8 @@ Open (each with its figure in signoff/pending):
   but its ``repair_design`` judges the nets it changes with wire-load models (EST-0027), so its
   buffers on long nets come out too weak (runs/r5_rebuild.rst).
 - Five input ports (``ring_in_data[1]``, ``[5]``, ``[7]``, ``ring_rst_n``, ``scan_in[5]``) drive
-  logic with no buffer between (R7): the flow has no port-buffer step.
+  logic with no buffer between (R7). The repair stage buffers every data input since 28a9675
+  (R9: 44 buffers, every data input on one buffer at the repair stage), not yet signed.
 - R7's ``make signoff`` signed the base (26 checks pass; its record group failed on power
   129.49 mW and 2,816 excepted endpoints against R5's recorded 125.6 mW and 2,716; signed again
   with ``--record``: ``SIGNOFF OPEN bre: 26 passed; open: slack, clocks, electrical``,
@@ -146,8 +161,9 @@ Open (each with its figure in signoff/pending):
   revision corrects it.
 - Mutant survivors that stand, with their arguments, are in doc/verification.rst.
 - Release 1.0 is not tagged, since neither revision passes sign-off.
-- The README's figures come from R7 and E5 (flow of 5697d1d); later commits change only records,
-  pending rows and this file.
+- The README's figures come from R7 and E5 (flow of 5697d1d) unless a line names R7S, R8 or R9.
+  Later commits change the flow (port buffers and setup margins 28a9675, sign-off round c4749df
+  and 2cdaf2b); no full ``make signoff`` has run at them.
 
 
 ## Releases
@@ -173,7 +189,7 @@ check, and the sign-off command's early checks on the placed database. It ends w
 | `make cases` | regenerates tests/cases/ from the reference model |
 | `make synth`, `make place` | the flow through synthesis or global placement, in build/flow/ |
 | `make check` | floorplan and scan targets on the placed database |
-| `make route`, `make gds` | clock tree, routing, the repair stage on the routed database, fill, a second repair round from the finished database's own extraction, and GDS |
+| `make route`, `make gds` | clock tree, routing, the repair stage on the routed database, fill, a second repair round from the finished database's own extraction, a sign-off round (sizing alone, on the second round's extraction), and GDS |
 | `make views` | hand-off views of both revisions in build/flow/views/base and views/eco: GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff, SDC per mode (func, shift) |
 | `make signoff` | from a clean checkout: the base to GDS and the sign-off command in full, then the ECO revision on it and its two stage sign-offs, the own checks on both, and the views; checks that need nothing of each other run side by side (scripts/signoff_all.sh), and build/signoff_all/ keeps each check's log |
 | `make insertion` | clock insertion delay to every flop and macro clock pin, at each corner |
