@@ -71,9 +71,15 @@ database read 0.36 ns worse than R7's, and each round on the routed database los
 own reroute. The new worst path is the stamp input: ``stamp[42]`` enters at the west edge with
 8.37 ns of external delay (the port budget on the mean clock arrival), runs on seven buffers to
 ``u_capture/open_stamp[42]``, whose clock arrives 0.63 ns before the mean, and reads -0.51 ns in
-the second round's extraction. The sign-off round's detailed route of its 31 nets did not settle
-(2 to 4 router violations through its first 30 iterations), and R9 had not reached its GDS when
-this record was written, so R9 has no sign-off figures. R7's figures stay the project's.
+the second round's extraction. The sign-off round's detailed route of its 31 nets did not settle:
+it stopped with 8 router violations (4 cut spacing, 4 metal spacing) after its two reroutes::
+
+  Error: polish.tcl, 62 8 router violations left after 2 reroutes (see build/flow/polish_drc.rpt)
+
+so R9 has no final database, GDS or sign-off figures (the rest of ``make signoff`` then started
+the stage again for the ECO revision, and was stopped). R7's figures stay the project's. The
+round routed 12 resized cells clean on R7 (R7S) but not 128 on R9: this is a weakness of the
+new stage as it stands.
 
 Verdict: the sign-off round closes setup where the second round leaves a small miss (R7:
 -0.248 -> +0.027 ns at sign-off); it cannot recover the 0.7 ns that R9's routed rounds lost.

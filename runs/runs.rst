@@ -29,7 +29,7 @@ R7    5697d1d       fix, GDS   -0.248      -1.879      +0.095     0         0   
 E5    5697d1d       ECO, GDS   -0.311      -2.632      +0.096     0         0          not run   753,250
 R8    28a9675       groute     stopped     stopped     +0.10      0         stopped    not run   not run
 R7S   c4749df       sign-off   +0.027      0           +0.100     0         not run    not run   not run
-R9    2cdaf2b       sign-off   -0.34       -0.37       not run    0         not run    not run   not run
+R9    2cdaf2b       sign-off   stopped     stopped     not run    0         8 router   not run   not run
 ====  ============  =========  ==========  ==========  =========  ========  =========  ========  ==============
 
 Records: :doc:`p1_place_no_adder_map`, :doc:`p2_place_adder_map`, :doc:`p3_place`, :doc:`p4_place`, :doc:`p5_place`, :doc:`t1_clock_tree_trial` (T1: trial tree, insertion 4.60 ns at global route),
@@ -50,8 +50,8 @@ stages on R7 inside it),
 second repair round), :doc:`r8_window_fence` (R8: the memory window read fenced above u_der1;
 stopped in the global-route stage's antenna repair on GRT-0183), :doc:`r9_rebuild` (R7S: the
 sign-off round on a copy of R7's final database, signed for slack, clocks and electrical; R9:
-port buffers, margins and the sign-off round on R7's placement, its last figure the flow's own
-estimate after the sign-off round's sizing, not signed).
+port buffers, margins and the sign-off round on R7's placement, stopped with 8 router
+violations in the sign-off round after sizing to -0.34 ns by the flow's estimate, not signed).
 
 R1's figures are the sign-off command's, from extracted parasitics; its cell count and area are at
 global route and include the clock tree and the repair buffers, not the taps. R2 is R1 after the

@@ -28,8 +28,9 @@ Since R7 the flow has a buffer at every data input port and a sign-off round (si
 extraction of the second repair round's result, flow/polish.tcl). The round took a copy of R7's
 final database from -0.248 ns to +0.027 ns of setup at the sign-off command (run R7S). R9, the
 first build with both (on R7's placement, with 0.3 ns setup margins), was not signed: its routed
-rounds read 0.4 to 0.7 ns worse than R7's, and its sign-off round had not finished when this was
-written (runs/r9_rebuild.rst).
+rounds read 0.4 to 0.7 ns worse than R7's, and its sign-off round, after sizing 128 cells to
+-0.34 ns by the flow's estimate, stopped with 8 router violations (runs/r9_rebuild.rst). As the
+flow stands, a clean-checkout ``make signoff`` can stop there too.
 
 ## Targets
 
@@ -121,7 +122,8 @@ Open (each with its figure in signoff/pending):
   repair round reads +0.04 ns there before its local pass puts three repeaters on the path; the
   flow's extraction of the final database reads the sign-off figure exactly. The sign-off round
   closes it on a copy of R7 (+0.027 ns, R7S); in R9 it left -0.34 ns by the flow's estimate on
-  the stamp input path after routed rounds that lost 0.4 to 0.7 ns (runs/r9_rebuild.rst). A fence
+  the stamp input path after routed rounds that lost 0.4 to 0.7 ns, and its router then stopped
+  with 8 violations (runs/r9_rebuild.rst). A fence
   for the read above the replica macros (R8) pulled other units with it and stopped the global
   router, and placed after global placement it gained nothing, since the clock arrives earlier
   there (runs/r8_window_fence.rst).
