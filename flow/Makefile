@@ -136,15 +136,16 @@ $(eval $(call stage,15_finish,fix,16_fix,$(FLOW_RUN)/15_finish_slow.spef flow/lo
 # and the sign-off -0.248 ns on a path through two of them, while the flow's
 # extraction of the final database read the same -0.248 ns as the sign-off.
 # So the second round's database is extracted once more and repaired by
-# sizing alone, on the extracted parasitics, before the GDS.
-SECTIONS_polish = REPAIR LOCAL ROUTING ROUTER ANTENNAS FILL
+# sizing on the extracted parasitics, with repeaters on the nets that the
+# extraction reads over a slew or capacitance limit, before the GDS.
+SECTIONS_polish = REPAIR LOCAL ROUTING ROUTER ANTENNAS FILL POLISH
 $(FLOW_RUN)/hash/polish_extract: flow/extract.tcl $(FLOW_RUN)/16_fix.odb FORCE
 	$(inputs_hash)
 
 $(FLOW_RUN)/16_fix_slow.spef: $(FLOW_RUN)/hash/polish_extract
 	EXTRACT_STAGE=16_fix $(OPENROAD) flow/extract.tcl > $(FLOW_RUN)/logs/polish_extract.log 2>&1 || (tail -20 $(FLOW_RUN)/logs/polish_extract.log; false)
 
-$(eval $(call stage,16_fix,polish,final,$(FLOW_RUN)/16_fix_slow.spef flow/eco_procs.tcl))
+$(eval $(call stage,16_fix,polish,final,$(FLOW_RUN)/16_fix_slow.spef flow/local_repair.tcl flow/eco_procs.tcl))
 
 .PHONY: fix
 fix: $(FLOW_RUN)/final.odb

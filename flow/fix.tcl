@@ -7,12 +7,18 @@ open_stage 15_finish
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-foreach file $sdc_files { read_sdc $file }
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
 
 # EXTRACTED TIMING
 foreach scene {slow fast} { read_spef -corner $scene $run_dir/15_finish_$scene.spef }
+# The port budgets of constraints/bre.sdc are figured from the mean clock
+# arrival when the file is read, so it is read after the parasitics: read
+# before them, the flow's mean was 1.33 ns at ss against 2.72 ns at sign-off,
+# and every input took 1.39 ns more delay and every output 1.39 ns more hold
+# than the sign-off's (R9: stamp inputs at 8.37 ns, four hold buffers on
+# m_axis_tdata[7] and -0.146 ns of output setup at sign-off).
+foreach file $sdc_files { read_sdc $file }
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout

@@ -1,21 +1,32 @@
 source flow/open.tcl
 source flow/route_procs.tcl
 source flow/eco_procs.tcl
+source flow/local_repair.tcl
 open_stage 16_fix
 
 # SIGN-OFF ROUND
 # The last repair on the routed database, judged on the extraction of the
-# second round's own result (flow/Makefile). Only sizing and pin swaps: they
-# keep every net's pins, so the extracted parasitics stay valid for the
-# repair's own timing, and only the nets of resized cells and of cells that
-# legalization moves are routed again.
+# second round's own result (flow/Makefile). Timing is repaired by sizing and
+# pin swaps only: they keep every net's pins, so the extracted parasitics
+# stay valid for the repair's own timing. Then the nets that the extraction
+# reads over a slew or capacitance limit get repeaters at a shorter reach
+# than the second round's (POLISH in flow/settings.tcl): on R9's second-round
+# database the extraction read 41 such nets that the placement estimate
+# passed, their wires detoured on met1 and met2. Only the nets of changed,
+# added and moved cells are routed again.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+foreach scene {slow fast} { read_spef -corner $scene $run_dir/16_fix_$scene.spef }
+# The port budgets of constraints/bre.sdc are figured from the mean clock
+# arrival when the file is read, so it is read after the parasitics: read
+# before them, the flow's mean was 1.33 ns at ss against 2.72 ns at sign-off,
+# and every input took 1.39 ns more delay and every output 1.39 ns more hold
+# than the sign-off's (R9: stamp inputs at 8.37 ns, four hold buffers on
+# m_axis_tdata[7] and -0.146 ns of output setup at sign-off).
 foreach file $sdc_files { read_sdc $file }
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-foreach scene {slow fast} { read_spef -corner $scene $run_dir/16_fix_$scene.spef }
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
@@ -32,12 +43,21 @@ repair_timing -hold -hold_margin $hold_margin
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
+# After the timing repair, since the local repair replaces the extracted
+# parasitics with the placement estimate.
+set violating [violating_nets]
+set local_wire_length $polish_wire_length
+repair_local {} 0 $violating
 
 set locked {}
 set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    # Added cells (hold buffers, repeaters) are legalized too: locked where
+    # the resizer put them, a hold buffer on R9's database sat on a clock
+    # gate, and the router left 8 violations there after two reroutes.
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
         incr resized
         continue
     }
@@ -50,7 +70,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 global_connect
-puts "polish: $resized cells resized, [destroy_changed_wires $before] nets rerouted"
+puts "polish: $resized cells resized, [llength [added_instances $before]] added, [destroy_changed_wires $before] nets rerouted"
 global_route -end_incremental -resistance_aware -allow_congestion
 clear_congested_guides
 

@@ -127,3 +127,7 @@ set route_iterations 30
 
 # FILL
 set fill_masters {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# POLISH
+# The sign-off round (flow/polish.tcl).
+set polish_wire_length 300.0      ;# um, longest wire a driver keeps on the nets the extraction reads over a limit (R9P: 41 nets, 38 repeaters)
