@@ -145,7 +145,18 @@ $(FLOW_RUN)/hash/polish_extract: flow/extract.tcl $(FLOW_RUN)/16_fix.odb FORCE
 $(FLOW_RUN)/16_fix_slow.spef: $(FLOW_RUN)/hash/polish_extract
 	EXTRACT_STAGE=16_fix $(OPENROAD) flow/extract.tcl > $(FLOW_RUN)/logs/polish_extract.log 2>&1 || (tail -20 $(FLOW_RUN)/logs/polish_extract.log; false)
 
-$(eval $(call stage,16_fix,polish,final,$(FLOW_RUN)/16_fix_slow.spef flow/local_repair.tcl flow/eco_procs.tcl))
+$(eval $(call stage,16_fix,polish,17_polish,$(FLOW_RUN)/16_fix_slow.spef flow/local_repair.tcl flow/eco_procs.tcl))
+
+# The second sign-off round (flow/polish2.tcl) repeats the first on its
+# result, extracted again.
+SECTIONS_polish2 = $(SECTIONS_polish)
+$(FLOW_RUN)/hash/polish2_extract: flow/extract.tcl $(FLOW_RUN)/17_polish.odb FORCE
+	$(inputs_hash)
+
+$(FLOW_RUN)/17_polish_slow.spef: $(FLOW_RUN)/hash/polish2_extract
+	EXTRACT_STAGE=17_polish $(OPENROAD) flow/extract.tcl > $(FLOW_RUN)/logs/polish2_extract.log 2>&1 || (tail -20 $(FLOW_RUN)/logs/polish2_extract.log; false)
+
+$(eval $(call stage,17_polish,polish2,final,$(FLOW_RUN)/17_polish_slow.spef flow/polish.tcl flow/local_repair.tcl flow/eco_procs.tcl))
 
 .PHONY: fix
 fix: $(FLOW_RUN)/final.odb

@@ -2,22 +2,22 @@ source flow/open.tcl
 source flow/route_procs.tcl
 source flow/eco_procs.tcl
 source flow/local_repair.tcl
-open_stage 16_fix
+# The first round reads the second repair round's database and writes
+# 17_polish; flow/polish2.tcl names the second round's input and output.
+if {![info exists polish_in]} { set polish_in 16_fix; set polish_out 17_polish }
+open_stage $polish_in
 
 # SIGN-OFF ROUND
 # The last repair on the routed database, judged on the extraction of the
 # second round's own result (flow/Makefile). Timing is repaired by sizing and
 # pin swaps only: they keep every net's pins, so the extracted parasitics
-# stay valid for the repair's own timing. Then the nets that the extraction
-# reads over a slew or capacitance limit get repeaters at a shorter reach
-# than the second round's (POLISH in flow/settings.tcl): on R9's second-round
-# database the extraction read 41 such nets that the placement estimate
-# passed, their wires detoured on met1 and met2. Only the nets of changed,
-# added and moved cells are routed again.
+# stay valid for the repair's own timing (R7S: +0.03 ns in the flow, +0.027 ns
+# at sign-off). Only the nets of changed, added and moved cells are routed
+# again.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-foreach scene {slow fast} { read_spef -corner $scene $run_dir/16_fix_$scene.spef }
+foreach scene {slow fast} { read_spef -corner $scene $run_dir/${polish_in}_$scene.spef }
 # The port budgets of constraints/bre.sdc are figured from the mean clock
 # arrival when the file is read, so it is read after the parasitics: read
 # before them, the flow's mean was 1.33 ns at ss against 2.72 ns at sign-off,
@@ -43,11 +43,28 @@ repair_timing -hold -hold_margin $hold_margin
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
-# After the timing repair, since the local repair replaces the extracted
-# parasitics with the placement estimate.
-set violating [violating_nets]
-set local_wire_length $polish_wire_length
-repair_local {} 0 $violating
+# Repeaters on the nets that the extraction reads over a slew or capacitance
+# limit, where `polish_repeaters` is set (off: runs/r9q_polish_trials.rst).
+# They come after the timing repair, since the local repair replaces the
+# extracted parasitics with the placement estimate, and only on nets whose
+# driver has setup slack to spare: a repeater placed from the estimate may
+# route long, and on the trial R9Q one (wire22757, 534 fF) took u_solver's
+# centred_held[31] to -0.77 ns at sign-off. Even so, the reroutes around the
+# repeaters left -0.25 ns at sign-off on the trial R9S.
+if {$polish_repeaters} {
+    set violating {}
+    set tight 0
+    foreach name [violating_nets] {
+        set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+        if {![llength $driver]} { error "polish: no driver pin found for violating net $name" }
+        set slack [get_property [lindex $driver 0] slack_max]
+        if {$slack ne "INF" && $slack < $polish_slack_headroom} { incr tight; continue }
+        lappend violating $name
+    }
+    puts "polish: [llength $violating] violating nets open to repeaters, $tight left with less than $polish_slack_headroom ns of setup slack"
+    set local_wire_length $polish_wire_length
+    repair_local {} 0 $violating
+}
 
 set locked {}
 set resized 0
@@ -76,10 +93,10 @@ clear_congested_guides
 
 # ROUTE
 set_thread_count $route_threads
-detailed_route -droute_end_iter $route_iterations -output_drc $run_dir/polish_drc.rpt -verbose 1
-antenna_rounds 2 $run_dir/polish_drc.rpt
-check_antennas -report_file $run_dir/polish_antenna.rpt
-route_clean $run_dir/polish_drc.rpt 2
+detailed_route -droute_end_iter $route_iterations -output_drc $run_dir/${polish_out}_drc.rpt -verbose 1
+antenna_rounds 2 $run_dir/${polish_out}_drc.rpt
+check_antennas -report_file $run_dir/${polish_out}_antenna.rpt
+route_clean $run_dir/${polish_out}_drc.rpt 2
 
 # FILLER
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
@@ -87,6 +104,8 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-save_stage final
-write_def $run_dir/final.def
-write_verilog $run_dir/final.v
+save_stage $polish_out
+if {$polish_out eq "final"} {
+    write_def $run_dir/final.def
+    write_verilog $run_dir/final.v
+}

@@ -130,4 +130,6 @@ set fill_masters {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_h
 
 # POLISH
 # The sign-off round (flow/polish.tcl).
+set polish_repeaters 0            ;# 1: repeaters on the extraction's slew and capacitance violators (R9P, R9Q, R9S); 0: sizing alone
 set polish_wire_length 300.0      ;# um, longest wire a driver keeps on the nets the extraction reads over a limit (R9P: 41 nets, 38 repeaters)
+set polish_slack_headroom 1.0     ;# ns, setup slack a net's driver keeps to get repeaters here (R9Q: a repeater on a tighter net took it to -0.77 ns)
