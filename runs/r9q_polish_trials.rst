@@ -5,7 +5,7 @@ R9 (runs/r9_rebuild.rst) stopped in the sign-off round with 8 router violations.
 the round again, each in a folder of its own, on a copy of R9's second-round database
 (``16_fix.odb`` and its extraction, flow of 2cdaf2b up to that stage), and sign each result with
 ``signoff run signoff/bre.toml --only slack,clocks,electrical -j 4``. None of them is a build from
-a checkout; they decided the changes of commit 2af3ac5 and the one after it.
+a checkout; they decided the changes of commits 2af3ac5 and e084a1a.
 
 Cause of R9's stop
 ------------------
@@ -67,9 +67,22 @@ R9S      as R9Q, repeaters only on nets whose        -0.74 ->      clean       s
                                                                                pin, 1.40 ns of setup
                                                                                time); 90 slew and 6
                                                                                capacitance pins
-R9T      as R9Q, sizing alone (repeaters off,        -0.74 ->      TBD         TBD
-         ``polish_repeaters 0``)                     -0.01 ns
+R9T      as R9Q, sizing alone (repeaters off,        -0.74 ->      clean       setup -0.185 ns on 3
+         ``polish_repeaters 0``); 135 cells sized,   -0.01 ns                  endpoints (the same
+         4 hold buffers, 31 nets routed again                                  centred_held[73] path);
+                                                                               hold +0.101 ns; 127 slew
+                                                                               and 6 capacitance pins;
+                                                                               port spread 0.538 ns
+R9U      a second round on R9T's database (flow/     -0.19 ->      clean       setup -0.047 ns on 1
+         polish2.tcl, commit e084a1a): 1 cell        +0.05 ns                  endpoint (centred_held
+         sized, 5 nets routed again                                            [73]); hold +0.100 ns;
+                                                                               127 slew and 6 capacitance
+                                                                               pins; port spread 0.538 ns
 =======  ==========================================  ============  ==========  ===========================
+
+R9P and R9S ran scripts that no commit holds as they were: R9P is the round of 2af3ac5 with the
+SDC read before the SPEF, as in 2cdaf2b; R9S is the first round of e084a1a with
+``polish_repeaters 1``. R9R is R9's round of 2cdaf2b unchanged.
 
 The flow's setup figure is its own extraction of R9's second-round database before the round and
 its estimate after the sizing (the repeaters come after it). The sign-off figures are the
@@ -85,3 +98,12 @@ code stays so that the trials repeat. The repeaters are an attempt on the electr
 that did not close it: 72 slew pins on R9P (its internal paths passed, but it ran with the
 budgets read before the SPEF, so its sizing worked other paths), 74 on R9Q and 90 on R9S, each of
 those two at a setup cost; R7 had 185.
+
+Sizing alone moves the result too: R9T's 135 resized cells have their nets routed again, and the
+sign-off reads -0.185 ns where the round's own timing read -0.01 ns. The flow's extraction of
+R9T's database reads -0.19 ns, the sign-off's figure, so a second round on it (R9U) starts from
+the true state: it sizes one cell and ends at -0.047 ns at sign-off. The last miss is a slew
+effect: ``u_solver/place10864`` (clkbuf_16) drives 440 fF to ``centred_held[73]``, whose D pin
+sees 1.33 ns of slew and so 1.40 ns of setup time; sizing cannot fix it, and a repeater there is
+what the repeater trials showed to be unsafe in this round. It belongs to the second repair
+round, which places repeaters with a route still to come.

@@ -30,6 +30,14 @@ E5    5697d1d       ECO, GDS   -0.311      -2.632      +0.096     0         0   
 R8    28a9675       groute     stopped     stopped     +0.10      0         stopped    not run   not run
 R7S   c4749df       sign-off   +0.027      0           +0.100     0         not run    not run   not run
 R9    2cdaf2b       sign-off   stopped     stopped     not run    0         8 router   not run   not run
+R9R   2cdaf2b       sign-off   stopped     stopped     not run    0         8 router   not run   not run
+R9P   see record    sign-off   -0.146      -0.511      +0.101     0         0 router   not run   not run
+R9Q   2af3ac5       sign-off   -0.769      -2.185      +0.101     0         0 router   not run   not run
+R9S   see record    sign-off   -0.249      -0.666      +0.101     0         0 router   not run   not run
+R9T   e084a1a       sign-off   -0.185      -0.420      +0.101     0         0 router   not run   not run
+R9U   e084a1a       round 2    -0.047      -0.047      +0.100     0         0 router   not run   not run
+R10   e084a1a       GDS        -0.020      -0.020      +0.103     0         0          not run   749,100
+E6    e084a1a       ECO, GDS   not run     not run     not run    not run   not run    not run   not run
 ====  ============  =========  ==========  ==========  =========  ========  =========  ========  ==============
 
 Records: :doc:`p1_place_no_adder_map`, :doc:`p2_place_adder_map`, :doc:`p3_place`, :doc:`p4_place`, :doc:`p5_place`, :doc:`t1_clock_tree_trial` (T1: trial tree, insertion 4.60 ns at global route),
@@ -51,7 +59,11 @@ second repair round), :doc:`r8_window_fence` (R8: the memory window read fenced 
 stopped in the global-route stage's antenna repair on GRT-0183), :doc:`r9_rebuild` (R7S: the
 sign-off round on a copy of R7's final database, signed for slack, clocks and electrical; R9:
 port buffers, margins and the sign-off round on R7's placement, stopped with 8 router
-violations in the sign-off round after sizing to -0.34 ns by the flow's estimate, not signed).
+violations in the sign-off round after sizing to -0.34 ns by the flow's estimate, not signed). :doc:`r10_rebuild` (R10: ``make signoff`` from a clean checkout with the budgets read after the
+parasitics and two sign-off rounds; setup -0.020 ns, clocks pass), :doc:`r9q_polish_trials` (R9R to R9U: the sign-off round
+again on R9's second-round database; the cause of R9's stop, the port budgets read before the
+parasitics, repeaters in the round, and two rounds of sizing alone; signed for slack, clocks and
+electrical only).
 
 R1's figures are the sign-off command's, from extracted parasitics; its cell count and area are at
 global route and include the clock tree and the repair buffers, not the taps. R2 is R1 after the
@@ -61,6 +73,6 @@ record. R4 is built in one go from synthesis with the flow of 1ecd44b and signed
 ``--record`` (runs/r4_signoff/summary.txt). R5 is built and signed by ``make signoff`` from a
 clean checkout of 1c8a2f6 and signed again with ``--record`` (runs/r5_signoff/summary.txt,
 runs/signoff.csv). R7 is built by ``make signoff`` from a clean checkout, restarted once at the
-tree stage (runs/r7_rebuild.rst). Pictures: runs/r7_layout.png, runs/r7_congestion.png, runs/r5_layout.png, runs/r5_congestion.png, runs/r4_layout.png, runs/r4_congestion.png,
+tree stage (runs/r7_rebuild.rst). Pictures: runs/r10_layout.png, runs/r10_congestion.png, runs/r7_layout.png, runs/r7_congestion.png, runs/r5_layout.png, runs/r5_congestion.png, runs/r4_layout.png, runs/r4_congestion.png,
 runs/r2_layout.png, runs/r2_congestion.png, runs/r3_layout.png,
 runs/r3_congestion.png (flow/image.py).
