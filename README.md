@@ -8,7 +8,7 @@ register ring. It is one flat sky130hd block with nine sky130 SRAM macros, clock
 delivered in two revisions: the base, and an ECO revision (delay rounding and an accumulator
 overflow flag) made by two scripted stages on the base's routed database.
 
-![routed layout of R7, cells coloured by unit, clock trunk in red](runs/r7_layout.png)
+![routed layout of R10, cells coloured by unit, clock trunk in red](runs/r10_layout.png)
 
 Neither revision is **signed off**, and release 1.0 is not made. The base revision's figures come
 from run R10, `make signoff` from a clean checkout, with the flow of commit e084a1a (started at
