@@ -128,7 +128,7 @@ $(FLOW_RUN)/hash/fix_extract: flow/extract.tcl $(FLOW_RUN)/15_finish.odb FORCE
 $(FLOW_RUN)/15_finish_slow.spef: $(FLOW_RUN)/hash/fix_extract
 	EXTRACT_STAGE=15_finish $(OPENROAD) flow/extract.tcl > $(FLOW_RUN)/logs/fix_extract.log 2>&1 || (tail -20 $(FLOW_RUN)/logs/fix_extract.log; false)
 
-$(eval $(call stage,15_finish,fix,16_fix,$(FLOW_RUN)/15_finish_slow.spef flow/local_repair.tcl flow/eco_procs.tcl))
+$(eval $(call stage,15_finish,fix,16_fix,$(FLOW_RUN)/15_finish_slow.spef flow/local_repair.tcl flow/eco_procs.tcl flow/route_repeaters.py))
 
 # SIGN-OFF ROUND
 # The second round's repeaters are placed from estimates, and its reroute

@@ -113,6 +113,9 @@ set local_reach 150.0             ;# um, an ECO cell's input farther from its ex
 set local_buffer sky130_fd_sc_hd__buf_2
 set local_wire_length 600.0       ;# um, longest wire a driver keeps in the local repair
 set local_margin 20               ;# percent, slew and capacitance margin of the local repair
+set route_repeater_length 600.0   ;# um, longest routed wire a violating net's driver or repeater keeps (flow/route_repeaters.py)
+set route_repeater_macro_length 100.0   ;# um, the same for an SRAM output pin, whose capacitance limit is about 28 fF at ss
+set route_repeater_master sky130_fd_sc_hd__buf_8
 
 # CONGESTION
 set layer_adjustment 0.2
