@@ -195,7 +195,8 @@ proc route_repeaters {names def_file length macro_length master_name prefix} {
             set ref p$count
             incr count
             dict set refs $ref $iterm
-            puts $file "pin $role $x $y $ref"
+            set box [$iterm getBBox]
+            puts $file "pin $role $x $y $ref [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
         }
     }
     close $file

@@ -13,8 +13,9 @@ Usage: route_repeaters.py DEF PINS LENGTH > PLAN
 DEF    the routed database's DEF (its NETS section is read)
 PINS   per net: `net NAME ROOT`, ROOT the longest wire (um) that the net's
        own driver keeps (less for a macro's pin, whose capacitance limit is
-       low), then `pin ROLE X Y REF` lines in database units, ROLE `driver`
-       or `load`, REF a name for the pin
+       low), then `pin ROLE X Y REF XMIN YMIN XMAX YMAX` lines in database
+       units, ROLE `driver` or `load`, REF a name for the pin, then the
+       pin's box
 LENGTH longest wire (um) that a repeater drives
 
 The plan has one line per repeater, parents before children:
@@ -26,7 +27,10 @@ every load, gets a `skip NAME REASON` line.
 
 The wires are read as a graph: a node is a point on a layer, segments are
 split where another wire's point lies on them, and a via joins the layers
-next to its own at its point. Each pin joins the nearest node. Going up from
+next to its own at its point. A pin joins every li1 and met1 node in its
+box, since the router may run a net through a pin's shape (R10's
+u_solver/net10863 reaches two of its loads only that way), or else the
+nearest node. Going up from
 the loads, a branch's wire is summed, and where the sum would pass LENGTH a
 repeater is put on the wire at the point where it reaches LENGTH; it drives
 the loads below that point.
@@ -52,21 +56,25 @@ def read_pins(path):
                 nets[current] = (float(words[2]), [])
             elif words[0] == "pin":
                 role, x, y, ref = words[1], int(words[2]), int(words[3]), words[4]
-                nets[current][1].append((role, x, y, ref))
+                box = tuple(int(w) for w in words[5:9])
+                if len(box) != 4:
+                    raise SystemExit(f"route_repeaters: no pin box in {path}: {line.strip()}")
+                nets[current][1].append((role, x, y, ref, box))
             else:
                 raise SystemExit(f"route_repeaters: unparsed line in {path}: {line.strip()}")
     return nets
 
 
-def def_name(name):
-    """A database net name as DEF writes it (brackets escaped)."""
-    return name.replace("[", "\\[").replace("]", "\\]")
+def plain_name(name):
+    """A net name without the escapes that DEF and the database may put
+    before brackets, so that both spellings match."""
+    return name.replace("\\", "")
 
 
 def read_routes(path, wanted):
     """Routed statements of the wanted nets: lists of (layer, points, via)."""
     routes = {}
-    keys = {def_name(n): n for n in wanted}
+    keys = {plain_name(n): n for n in wanted}
     in_nets = False
     current = None
     statements = []
@@ -82,7 +90,7 @@ def read_routes(path, wanted):
             if s.startswith("- "):
                 if current is not None:
                     routes[keys[current]] = statements
-                name = s.split()[1]
+                name = plain_name(s.split()[1])
                 current = name if name in keys else None
                 statements = []
                 continue
@@ -124,8 +132,12 @@ def build_graph(statements):
     for layer, a, b in segments:
         nodes.add((a[0], a[1], layer))
         nodes.add((b[0], b[1], layer))
+    # A via joins its own layer and the ones above and below at its point,
+    # which may lie inside another statement's segment: the point is a node
+    # on each of the three, so that those segments are split there.
     for layer, p in vias:
-        nodes.add((p[0], p[1], layer))
+        for l in (layer - 1, layer, layer + 1):
+            nodes.add((p[0], p[1], l))
     by_layer = defaultdict(list)
     for n in nodes:
         by_layer[n[2]].append(n)
@@ -153,13 +165,29 @@ def build_graph(statements):
                 if u != v:
                     graph[u][v] = 0
                     graph[v][u] = 0
-    for n in nodes:
-        graph[n]
     return graph
 
 
 def nearest(graph, x, y):
+    """The wired node nearest a pin (nodes that no wire reaches are left
+    out, since a via's point is a node on the layers next to it)."""
     return min(graph, key=lambda n: abs(n[0] - x) + abs(n[1] - y))
+
+
+def join_pin(graph, pin):
+    """A node for the pin, joined to the li1 and met1 nodes in its box (or
+    the nearest node), so that a path may run through the pin's shape."""
+    role, x, y, ref, (x0, y0, x1, y1) = pin
+    node = (x, y, "pin " + ref)
+    margin = 200
+    inside = [n for n in list(graph) if isinstance(n[2], int) and n[2] <= 1
+              and x0 - margin <= n[0] <= x1 + margin and y0 - margin <= n[1] <= y1 + margin]
+    if not inside:
+        inside = [nearest(graph, x, y)]
+    for n in inside:
+        graph[node][n] = 0
+        graph[n][node] = 0
+    return node
 
 
 def plan_net(name, pins, statements, length, root_length, next_id):
@@ -171,7 +199,8 @@ def plan_net(name, pins, statements, length, root_length, next_id):
     if len(drivers) != 1 or not loads:
         return None, "not one driver and some loads"
     driver = drivers[0]
-    root = nearest(graph, driver[1], driver[2])
+    root = join_pin(graph, driver)
+    pin_nodes = [(join_pin(graph, p), p[3]) for p in loads]
     dist = {root: 0}
     parent = {root: None}
     heap = [(0, root)]
@@ -186,8 +215,7 @@ def plan_net(name, pins, statements, length, root_length, next_id):
                 heapq.heappush(heap, (d + w, v))
     # Loads hang off their nearest node; pins that share a node stay together.
     terminals = defaultdict(list)
-    for role, x, y, ref in loads:
-        node = nearest(graph, x, y)
+    for node, ref in pin_nodes:
         if node not in dist:
             return None, f"load {ref} not reached from the driver on the wires"
         terminals[node].append(ref)
