@@ -244,10 +244,25 @@ endef
 $(eval $(call eco_stage,rounding,1_rounding,final))
 $(eval $(call eco_stage,overflow,2_overflow,eco/1_rounding))
 
-$(ECO)/final.odb: $(ECO)/2_overflow.odb
+# The ECO sign-off round (flow/eco_polish.tcl): the overflow stage's
+# database extracted, and its own cells resized on that extraction.
+SECTIONS_3_polish = $(SECTIONS_polish)
+$(ECO)/hash/polish_extract: flow/extract.tcl $(ECO)/2_overflow.odb FORCE
+	$(inputs_hash)
+
+$(ECO)/2_overflow_slow.spef: $(ECO)/hash/polish_extract
+	EXTRACT_STAGE=eco/2_overflow $(OPENROAD) flow/extract.tcl > $(ECO)/logs/polish_extract.log 2>&1 || (tail -20 $(ECO)/logs/polish_extract.log; false)
+
+$(ECO)/hash/3_polish: flow/eco_polish.tcl flow/polish.tcl flow/local_repair.tcl flow/eco_procs.tcl $(ECO)/2_overflow.odb $(ECO)/2_overflow_slow.spef $(COMMON) FORCE
+	$(inputs_hash)
+
+$(ECO)/3_polish.odb: $(ECO)/hash/3_polish
+	$(OPENROAD) flow/eco_polish.tcl > $(ECO)/logs/3_polish.log 2>&1 || (tail -20 $(ECO)/logs/3_polish.log; false)
+
+$(ECO)/final.odb: $(ECO)/3_polish.odb
 	cp $< $@
-	cp $(ECO)/2_overflow.def $(ECO)/final.def
-	cp $(ECO)/2_overflow.v $(ECO)/final.v
+	cp $(ECO)/3_polish.def $(ECO)/final.def
+	cp $(ECO)/3_polish.v $(ECO)/final.v
 	grep '^chain ' $(ECO)/logs/2_overflow.log > $(ECO)/logs/chains.log
 
 $(ECO)/final.v: $(ECO)/final.odb

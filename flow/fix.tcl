@@ -32,13 +32,6 @@ set_dont_use [get_lib_cells $eco_dont_use]
 set before [instance_signatures]
 set violating [violating_nets]
 puts "fix: [llength $violating] nets over a slew or capacitance limit in the extraction"
-# The violators' repeaters go on their routed wires first: on R10, 1.45 ns
-# of slew on u_solver/net10864, 537 um between its pins and 2,065 um of wire
-# round an SRAM macro, set up the one setup miss at sign-off (-0.020 ns);
-# the resizer had sized its driver to clkbuf_16 from a Steiner tree over the
-# macro. The repeaters' nets are judged again in the local pass below.
-set routed [route_repeaters $violating $run_dir/15_finish.def $route_repeater_length \
-    $route_repeater_macro_length $route_repeater_master route_rep]
 # The rerouted nets' guides are judged at the tracks' full capacity, as in
 # the ECO stages: with the tree of six registers a gate and SRAM pins on taps
 # of their own, this stage's incremental guides came out congested at the
@@ -46,6 +39,16 @@ set routed [route_repeaters $violating $run_dir/15_finish.def $route_repeater_le
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_global_routing_layer_adjustment $signal_layers 0
 global_route -start_incremental
+# The violators' repeaters go on their routed wires first: on R10, 1.45 ns
+# of slew on u_solver/net10864, 537 um between its pins and 2,065 um of wire
+# round an SRAM macro, set up the one setup miss at sign-off (-0.020 ns);
+# the resizer had sized its driver to clkbuf_16 from a Steiner tree over the
+# macro. The repeaters' nets are judged again in the local pass below. They
+# are made after the incremental route starts, which routes only the nets
+# made or changed from then on: made before it, on run R11, their 62 nets
+# were never routed.
+set routed [route_repeaters $violating $run_dir/15_finish.def $route_repeater_length \
+    $route_repeater_macro_length $route_repeater_master route_rep]
 repair_design
 # Sizing and pin swaps only: a clone or a buffer makes connections that the
 # extraction has not seen, judged without wire. A trial on the finished

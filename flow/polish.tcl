@@ -34,12 +34,26 @@ report_tns -max
 remove_fillers
 set_dont_use [get_lib_cells $eco_dont_use]
 set before [instance_signatures]
+# With `polish_cells` set (the ECO sign-off round, flow/eco_polish.tcl), only
+# the cells it names may change: every other cell is held from the resizer
+# for the round, since the ECO revision keeps the base's cells as they were.
+set held {}
+if {[info exists polish_cells]} {
+    foreach inst [$block getInsts] {
+        if {[dict exists $polish_cells [$inst getName]] || [$inst isDoNotTouch]} continue
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+    puts "polish: [expr {[llength [$block getInsts]] - [llength $held]}] cells open to the resizer"
+}
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_global_routing_layer_adjustment $signal_layers 0
 global_route -start_incremental
 repair_timing -setup -setup_margin $polish_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal
-# Faster cells take hold slack; a hold buffer is the one new net here.
-repair_timing -hold -hold_margin $hold_margin
+# Faster cells take hold slack; a hold buffer is the one new net here. The
+# ECO round leaves hold alone: a hold buffer would rewire a held cell's pin.
+if {![info exists polish_cells]} { repair_timing -hold -hold_margin $hold_margin }
+foreach inst $held { $inst setDoNotTouch 0 }
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
@@ -105,7 +119,7 @@ global_connect
 check_placement -verbose
 
 save_stage $polish_out
-if {$polish_out eq "final"} {
+if {$polish_out eq "final" || [info exists polish_cells]} {
     write_def $run_dir/final.def
     write_verilog $run_dir/final.v
 }
