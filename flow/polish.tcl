@@ -37,8 +37,26 @@ set before [instance_signatures]
 # With `polish_cells` set (the ECO sign-off round, flow/eco_polish.tcl), only
 # the cells it names may change: every other cell is held from the resizer
 # for the round, since the ECO revision keeps the base's cells as they were.
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_global_routing_layer_adjustment $signal_layers 0
+global_route -start_incremental
 set held {}
 if {[info exists polish_cells]} {
+    # The nets that the named cells drive and the extraction reads over a
+    # limit get repeaters on their routed wires (flow/route_repeaters.py),
+    # which the resizer may size too: on run E6 the overflow stage's new
+    # flop u_correlator/wrapped drove 241 fF, and the OR of the wrap flags
+    # saw 3.5 ns of slew, after the stage's own repair from the placement
+    # estimate.
+    set own {}
+    foreach name [violating_nets] {
+        set driver [net_driver [$block findNet $name]]
+        if {$driver ne "" && [dict exists $polish_cells [[$driver getInst] getName]]} { lappend own $name }
+    }
+    foreach inst [route_repeaters $own $run_dir/${polish_in}.def $eco_repeater_length \
+        $route_repeater_macro_length $route_repeater_master $polish_rep_prefix] {
+        dict set polish_cells [$inst getName] 1
+    }
     foreach inst [$block getInsts] {
         if {[dict exists $polish_cells [$inst getName]] || [$inst isDoNotTouch]} continue
         $inst setDoNotTouch 1
@@ -46,9 +64,6 @@ if {[info exists polish_cells]} {
     }
     puts "polish: [expr {[llength [$block getInsts]] - [llength $held]}] cells open to the resizer"
 }
-set_routing_layers -signal $signal_layers -clock $trunk_layers
-set_global_routing_layer_adjustment $signal_layers 0
-global_route -start_incremental
 repair_timing -setup -setup_margin $polish_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal
 # Faster cells take hold slack; a hold buffer is the one new net here. The
 # ECO round leaves hold alone: a hold buffer would rewire a held cell's pin.

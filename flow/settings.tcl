@@ -136,3 +136,4 @@ set fill_masters {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_h
 set polish_repeaters 0            ;# 1: repeaters on the extraction's slew and capacitance violators (R9P, R9Q, R9S); 0: sizing alone
 set polish_wire_length 300.0      ;# um, longest wire a driver keeps on the nets the extraction reads over a limit (R9P: 41 nets, 38 repeaters)
 set polish_slack_headroom 1.0     ;# ns, setup slack a net's driver keeps to get repeaters here (R9Q: a repeater on a tighter net took it to -0.77 ns)
+set eco_repeater_length 300.0      ;# um, longest routed wire an ECO cell drives on a violating net in the ECO sign-off round (E6: the wrap flags' nets of 337 to 541 um kept their slew at 600)
