@@ -120,6 +120,37 @@ puts "polish: $resized cells resized, [llength [added_instances $before]] added,
 global_route -end_incremental -resistance_aware -allow_congestion
 clear_congested_guides
 
+# DIODE NAMES
+# The global router names a new diode ANTENNA_N from a count of the diodes
+# already placed, and when that name is taken (a gap left by a swept cell
+# makes the count fall short of the highest N) it gets no cell and crashes
+# (signal 11 in RepairAntennas::setDiodeLoc): E6's overflow database holds
+# ANTENNA_1 to ANTENNA_5208 without ANTENNA_3987. While the diode repair runs,
+# each gap holds a placeholder diode of that name, unplaced and unconnected;
+# the placeholders are destroyed before the router runs.
+if {[llength [info commands grt_repair_antennas]] == 0} {
+    rename repair_antennas grt_repair_antennas
+    proc repair_antennas {args} {
+        set block [ord::get_db_block]
+        set taken [dict create]
+        set highest 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> n]} continue
+            dict set taken $n 1
+            if {$n > $highest} { set highest $n }
+        }
+        set master [[ord::get_db] findMaster $::diode_master]
+        set pads {}
+        for {set n 1} {$n <= $highest} {incr n} {
+            if {![dict exists $taken $n]} { lappend pads [odb::dbInst_create $block $master ANTENNA_$n] }
+        }
+        puts "polish: [llength $pads] placeholder diodes in the name gaps"
+        set result [grt_repair_antennas {*}$args]
+        foreach pad $pads { odb::dbInst_destroy $pad }
+        return $result
+    }
+}
+
 # ROUTE
 set_thread_count $route_threads
 detailed_route -droute_end_iter $route_iterations -output_drc $run_dir/${polish_out}_drc.rpt -verbose 1
