@@ -167,6 +167,13 @@ proc route_repeaters {names def_file length macro_length master_name prefix} {
     set pins_file $run_dir/${prefix}_pins.txt
     set plan_file $run_dir/${prefix}_plan.txt
     set file [open $pins_file w]
+    # The macros, with a margin, are kept free of repeaters.
+    set margin [expr {round($::route_repeater_keepout * [$block getDbUnitsPerMicron])}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        puts $file "keepout [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]"
+    }
     set refs [dict create]
     set count 0
     set left 0

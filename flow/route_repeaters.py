@@ -11,7 +11,8 @@ its own routed wires instead.
 Usage: route_repeaters.py DEF PINS LENGTH > PLAN
 
 DEF    the routed database's DEF (its NETS section is read)
-PINS   per net: `net NAME ROOT`, ROOT the longest wire (um) that the net's
+PINS   `keepout XMIN YMIN XMAX YMAX` lines, boxes where no repeater goes,
+       then per net: `net NAME ROOT`, ROOT the longest wire (um) that the net's
        own driver keeps (less for a macro's pin, whose capacitance limit is
        low), then `pin ROLE X Y REF XMIN YMIN XMAX YMAX` lines in database
        units, ROLE `driver` or `load`, REF a name for the pin, then the
@@ -41,6 +42,15 @@ import sys
 from collections import defaultdict
 
 LAYERS = {"li1": 0, "met1": 1, "met2": 2, "met3": 3, "met4": 4, "met5": 5}
+# Boxes (the macros with a margin) where no repeater is put: a repeater in
+# the 54 um channel between two band macros, on run R12, had its nets routed
+# round the macros, 607 fF on one of them (u_solver/net13181, -2.0 ns).
+KEEPOUTS = []
+STEP = 5000  # dbu, the search step along a wire for a free point
+
+
+def free(x, y):
+    return not any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in KEEPOUTS)
 
 
 def read_pins(path):
@@ -50,6 +60,9 @@ def read_pins(path):
         for line in f:
             words = line.split()
             if not words:
+                continue
+            if words[0] == "keepout":
+                KEEPOUTS.append(tuple(int(w) for w in words[1:5]))
                 continue
             if words[0] == "net":
                 current = words[1]
@@ -259,19 +272,38 @@ def plan_net(name, pins, statements, length, root_length, next_id):
             edge = dist[c] - dist[n]
             # Repeaters along the edge from c up to n wherever the branch's
             # wire would pass the limit.
+            # A repeater goes at the last free point before the limit, or
+            # else the first free point after it; where the rest of the edge
+            # is kept out, the branch takes its wire up to the next edge.
+            def at(t):
+                if not edge:
+                    return c[0], c[1]
+                return (int(c[0] + (n[0] - c[0]) * t / edge), int(c[1] + (n[1] - c[1]) * t / edge))
+
             travelled = 0
             while cl + (edge - travelled) > limit:
-                step = limit - cl
-                if step <= 0:
-                    step = 0
-                travelled += step
-                fx = c[0] + (n[0] - c[0]) * travelled / edge if edge else c[0]
-                fy = c[1] + (n[1] - c[1]) * travelled / edge if edge else c[1]
-                rid = repeater(int(fx), int(fy), crefs)
+                target = min(edge, travelled + max(0, limit - cl))
+                lowest = travelled if cl > 0 else travelled + STEP
+                spot = None
+                t = target
+                while t >= lowest:
+                    if free(*at(t)):
+                        spot = t
+                        break
+                    t -= STEP
+                if spot is None:
+                    t = max(target + STEP, lowest)
+                    while t <= edge:
+                        if free(*at(t)):
+                            spot = t
+                            break
+                        t += STEP
+                if spot is None:
+                    break
+                rid = repeater(*at(spot), crefs)
                 crefs = [f"@{rid}"]
                 cl = 0
-                if step == 0 and travelled >= edge:
-                    break
+                travelled = spot
             branches.append((cl + edge - travelled, crefs))
         # Where the branches together pass the limit, the heaviest get a
         # repeater at this node.
@@ -279,7 +311,7 @@ def plan_net(name, pins, statements, length, root_length, next_id):
         load = sum(b[0] for b in branches)
         kept = []
         for bl, brefs in branches:
-            if load > limit and bl > 0:
+            if load > limit and bl > 0 and free(n[0], n[1]):
                 rid = repeater(n[0], n[1], brefs)
                 load -= bl
                 kept.append((0, [f"@{rid}"]))

@@ -116,6 +116,7 @@ set local_margin 20               ;# percent, slew and capacitance margin of the
 set route_repeater_length 600.0   ;# um, longest routed wire a violating net's driver or repeater keeps (flow/route_repeaters.py)
 set route_repeater_macro_length 100.0   ;# um, the same for an SRAM output pin, whose capacitance limit is about 28 fF at ss
 set route_repeater_master sky130_fd_sc_hd__buf_8
+set route_repeater_keepout 30.0   ;# um, margin round each macro where no route repeater goes (R12: one in the 54 um channel between band macros, 607 fF)
 
 # CONGESTION
 set layer_adjustment 0.2
