@@ -462,11 +462,6 @@ global_connect
 check_placement -verbose
 
 # OUTPUTS
-# The stage's own cells, which the ECO sign-off round may resize
-# (flow/eco_polish.tcl).
-set file [open $run_dir/${eco_output}_added.txt w]
-foreach inst [added_instances $before] { puts $file [$inst getName] }
-close $file
 save_stage $eco_output
 write_def $run_dir/$eco_output.def
 write_verilog $run_dir/$eco_output.v

@@ -39,16 +39,6 @@ puts "fix: [llength $violating] nets over a slew or capacitance limit in the ext
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_global_routing_layer_adjustment $signal_layers 0
 global_route -start_incremental
-# The violators' repeaters go on their routed wires first: on R10, 1.45 ns
-# of slew on u_solver/net10864, 537 um between its pins and 2,065 um of wire
-# round an SRAM macro, set up the one setup miss at sign-off (-0.020 ns);
-# the resizer had sized its driver to clkbuf_16 from a Steiner tree over the
-# macro. The repeaters' nets are judged again in the local pass below. They
-# are made after the incremental route starts, which routes only the nets
-# made or changed from then on: made before it, on run R11, their 62 nets
-# were never routed.
-set routed [route_repeaters $violating $run_dir/15_finish.def $route_repeater_length \
-    $route_repeater_macro_length $route_repeater_master route_rep]
 repair_design
 # Sizing and pin swaps only: a clone or a buffer makes connections that the
 # extraction has not seen, judged without wire. A trial on the finished

@@ -34,41 +34,12 @@ report_tns -max
 remove_fillers
 set_dont_use [get_lib_cells $eco_dont_use]
 set before [instance_signatures]
-# With `polish_cells` set (the ECO sign-off round, flow/eco_polish.tcl), only
-# the cells it names may change: every other cell is held from the resizer
-# for the round, since the ECO revision keeps the base's cells as they were.
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_global_routing_layer_adjustment $signal_layers 0
 global_route -start_incremental
-set held {}
-if {[info exists polish_cells]} {
-    # The nets that the named cells drive and the extraction reads over a
-    # limit get repeaters on their routed wires (flow/route_repeaters.py),
-    # which the resizer may size too: on run E6 the overflow stage's new
-    # flop u_correlator/wrapped drove 241 fF, and the OR of the wrap flags
-    # saw 3.5 ns of slew, after the stage's own repair from the placement
-    # estimate.
-    set own {}
-    foreach name [violating_nets] {
-        set driver [net_driver [$block findNet $name]]
-        if {$driver ne "" && [dict exists $polish_cells [[$driver getInst] getName]]} { lappend own $name }
-    }
-    foreach inst [route_repeaters $own $run_dir/${polish_in}.def $eco_repeater_length \
-        $route_repeater_macro_length $route_repeater_master $polish_rep_prefix] {
-        dict set polish_cells [$inst getName] 1
-    }
-    foreach inst [$block getInsts] {
-        if {[dict exists $polish_cells [$inst getName]] || [$inst isDoNotTouch]} continue
-        $inst setDoNotTouch 1
-        lappend held $inst
-    }
-    puts "polish: [expr {[llength [$block getInsts]] - [llength $held]}] cells open to the resizer"
-}
 repair_timing -setup -setup_margin $polish_setup_margin -repair_tns 100 -skip_gate_cloning -skip_buffering -skip_buffer_removal
-# Faster cells take hold slack; a hold buffer is the one new net here. The
-# ECO round leaves hold alone: a hold buffer would rewire a held cell's pin.
-if {![info exists polish_cells]} { repair_timing -hold -hold_margin $hold_margin }
-foreach inst $held { $inst setDoNotTouch 0 }
+# Faster cells take hold slack; a hold buffer is the one new net here.
+repair_timing -hold -hold_margin $hold_margin
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
@@ -120,37 +91,6 @@ puts "polish: $resized cells resized, [llength [added_instances $before]] added,
 global_route -end_incremental -resistance_aware -allow_congestion
 clear_congested_guides
 
-# DIODE NAMES
-# The global router names a new diode ANTENNA_N from a count of the diodes
-# already placed, and when that name is taken (a gap left by a swept cell
-# makes the count fall short of the highest N) it gets no cell and crashes
-# (signal 11 in RepairAntennas::setDiodeLoc): E6's overflow database holds
-# ANTENNA_1 to ANTENNA_5208 without ANTENNA_3987. While the diode repair runs,
-# each gap holds a placeholder diode of that name, unplaced and unconnected;
-# the placeholders are destroyed before the router runs.
-if {[llength [info commands grt_repair_antennas]] == 0} {
-    rename repair_antennas grt_repair_antennas
-    proc repair_antennas {args} {
-        set block [ord::get_db_block]
-        set taken [dict create]
-        set highest 0
-        foreach inst [$block getInsts] {
-            if {![regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> n]} continue
-            dict set taken $n 1
-            if {$n > $highest} { set highest $n }
-        }
-        set master [[ord::get_db] findMaster $::diode_master]
-        set pads {}
-        for {set n 1} {$n <= $highest} {incr n} {
-            if {![dict exists $taken $n]} { lappend pads [odb::dbInst_create $block $master ANTENNA_$n] }
-        }
-        puts "polish: [llength $pads] placeholder diodes in the name gaps"
-        set result [grt_repair_antennas {*}$args]
-        foreach pad $pads { odb::dbInst_destroy $pad }
-        return $result
-    }
-}
-
 # ROUTE
 set_thread_count $route_threads
 detailed_route -droute_end_iter $route_iterations -output_drc $run_dir/${polish_out}_drc.rpt -verbose 1
@@ -165,7 +105,7 @@ global_connect
 check_placement -verbose
 
 save_stage $polish_out
-if {$polish_out eq "final" || [info exists polish_cells]} {
+if {$polish_out eq "final"} {
     write_def $run_dir/final.def
     write_verilog $run_dir/final.v
 }

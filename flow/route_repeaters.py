@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
-"""Repeaters along the routed path of long nets (flow/fix.tcl).
+"""Repeaters along the routed path of long nets (the ECO sign-off round,
+flow/eco_polish.tcl).
 
-The routed-database repair buffers a net from a Steiner tree of its pins,
-which runs straight over the SRAM macros. The router takes such a net round
-the macro: on run R10, u_solver/net10864 has 537 um between its pins and
+A routed-database repair buffers a net from a Steiner tree of its pins,
+which runs straight over the SRAM macros, while the router takes such a net
+round them: on run R10, u_solver/net10864 has 537 um between its pins and
 2,065 um of wire (439 fF, 1.45 ns of slew at ss), and the resizer, seeing a
-short net, only sized its driver up. Here the net's repeaters are placed on
-its own routed wires instead.
+short net, only sized its driver up. Here a net's repeaters are placed on its
+own routed wires instead. The second repair round used this on R11 to R13
+and lost setup: the repeaters' new nets were routed round the macros again
+(runs/r13_rebuild.rst); the ECO round uses it on the overflow stage's few
+nets only.
 
 Usage: route_repeaters.py DEF PINS LENGTH > PLAN
 

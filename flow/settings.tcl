@@ -113,10 +113,6 @@ set local_reach 150.0             ;# um, an ECO cell's input farther from its ex
 set local_buffer sky130_fd_sc_hd__buf_2
 set local_wire_length 600.0       ;# um, longest wire a driver keeps in the local repair
 set local_margin 20               ;# percent, slew and capacitance margin of the local repair
-set route_repeater_length 600.0   ;# um, longest routed wire a violating net's driver or repeater keeps (flow/route_repeaters.py)
-set route_repeater_macro_length 100.0   ;# um, the same for an SRAM output pin, whose capacitance limit is about 28 fF at ss
-set route_repeater_master sky130_fd_sc_hd__buf_8
-set route_repeater_keepout 30.0   ;# um, margin round each macro where no route repeater goes (R12: one in the 54 um channel between band macros, 607 fF)
 
 # CONGESTION
 set layer_adjustment 0.2
@@ -137,4 +133,10 @@ set fill_masters {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_h
 set polish_repeaters 0            ;# 1: repeaters on the extraction's slew and capacitance violators (R9P, R9Q, R9S); 0: sizing alone
 set polish_wire_length 300.0      ;# um, longest wire a driver keeps on the nets the extraction reads over a limit (R9P: 41 nets, 38 repeaters)
 set polish_slack_headroom 1.0     ;# ns, setup slack a net's driver keeps to get repeaters here (R9Q: a repeater on a tighter net took it to -0.77 ns)
-set eco_repeater_length 300.0      ;# um, longest routed wire an ECO cell drives on a violating net in the ECO sign-off round (E6: the wrap flags' nets of 337 to 541 um kept their slew at 600)
+# ECO
+# The ECO sign-off round (flow/eco_polish.tcl): repeaters on the routed
+# wires of the violating nets that the overflow stage's cells drive.
+set eco_repeater_length 300.0     ;# um, longest routed wire such a driver or repeater keeps (E6: the wrap flags' nets of 337 to 541 um kept their slew at 600)
+set eco_repeater_macro_length 100.0   ;# um, the same for an SRAM output pin
+set eco_repeater_keepout 30.0     ;# um, margin round each macro where no repeater goes (R12: one in the 54 um channel between band macros, 607 fF)
+set eco_repeater_master sky130_fd_sc_hd__buf_8
