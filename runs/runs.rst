@@ -37,7 +37,14 @@ R9S   see record    sign-off   -0.249      -0.666      +0.101     0         0 ro
 R9T   e084a1a       sign-off   -0.185      -0.420      +0.101     0         0 router   not run   not run
 R9U   e084a1a       round 2    -0.047      -0.047      +0.100     0         0 router   not run   not run
 R10   e084a1a       GDS        -0.020      -0.020      +0.103     0         0          not run   749,100
-E6    e084a1a       ECO, GDS   not run     not run     not run    not run   not run    not run   not run
+E6    e084a1a       ECO, GDS   -0.282      -0.386      +0.094     0         0          not run   750,260
+R11   22a3645       GDS        not valid   not valid   not valid  0         not run    not run   not run
+R11C  see record    GDS        not valid   not valid   not valid  0         not run    not run   not run
+R12   59a0138       round 2    -2.00       -83.8       +0.10      0         not run    not run   not run
+R13   542a1d3       round 2    -2.29       -48.0       +0.09      0         not run    not run   not run
+R13C  see record    round 2    -2.19       -43.4       -0.08      0         not run    not run   not run
+E6P   see record    ECO round  -0.09       -0.10       +0.09      0         not run    not run   not run
+E7    3101a41       ECO, GDS   -0.065      -0.065      +0.098     0         0          not run   750,400
 ====  ============  =========  ==========  ==========  =========  ========  =========  ========  ==============
 
 Records: :doc:`p1_place_no_adder_map`, :doc:`p2_place_adder_map`, :doc:`p3_place`, :doc:`p4_place`, :doc:`p5_place`, :doc:`t1_clock_tree_trial` (T1: trial tree, insertion 4.60 ns at global route),
@@ -63,9 +70,13 @@ violations in the sign-off round after sizing to -0.34 ns by the flow's estimate
 parasitics and two sign-off rounds; setup -0.020 ns, clocks pass), :doc:`r9q_polish_trials` (R9R to R9U: the sign-off round
 again on R9's second-round database; the cause of R9's stop, the port budgets read before the
 parasitics, repeaters in the round, and two rounds of sizing alone; signed for slack, clocks and
-electrical only).
+electrical only), :doc:`r13_rebuild` (R11 to R13: repeaters on the routed wires in the
+second repair round, withdrawn; R11C and R13C: the same with clock repeaters; E6: the ECO
+stages on R10 signed; E6P and E7: the ECO sign-off round).
 
-R1's figures are the sign-off command's, from extracted parasitics; its cell count and area are at
+R12, R13 and R13C read their WNS and TNS in the flow's own extraction of the second repair
+round's database (the first sign-off round's input), and E6P in the ECO sign-off round's own
+timing after its sizing; E6 and E7 are the sign-off command's. R1's figures are the sign-off command's, from extracted parasitics; its cell count and area are at
 global route and include the clock tree and the repair buffers, not the taps. R2 is R1 after the
 ECO stage (flow at 8e7ed32), signed in full with ``--record`` (runs/r2_signoff/summary.txt). R3
 starts from R1's stitched placement with the flow of 74b87c0; its sign-off figures are in its

@@ -16,48 +16,51 @@ e0ffb7d and restarted twice in the same build folder at stage boundaries, the ea
 kept by their input hashes; runs/r10_rebuild.rst), signed again with `--record`: **SIGNOFF OPEN
 bre: 27 passed; open: slack, electrical** (runs/r10_signoff/summary.txt). Setup misses by
 0.020 ns on one endpoint, a slew-limited register input in the solver; slew (149 pins) and SRAM
-data-out capacitance (5 pins) are open; every clock check now passes (port spread 0.473 ns), every
+data-out capacitance (5 pins) are open; every clock check passes (port spread 0.473 ns), every
 input port meets a buffer, and hold, equivalence, bench, coverage, mutants, gate simulation,
 DRC, LVS, antennas, power and IR drop pass. The project's own insertion check fails: 3.504 ns
-against 3.0 ns. R10 closes two flow faults found in R9: the routed-database rounds read the port
-budgets before their parasitics (1.39 ns too much input delay and output hold), and the sign-off
-round left the cells it added unlegalized (runs/r9q_polish_trials.rst). The ECO stages ran on R10
-(E6: built, scan shift and delay-split slack pass, insertion 3.555 ns and port spread 0.544 ns by
-the own script) but their sign-offs were stopped unfinished, so the ECO revision's figures stay
-E5's, built on R7 (flow of 5697d1d): open on setup (-0.311 ns), slew and capacitance and the port
-spread.
+against 3.0 ns. The base flow's files are those of e084a1a again: repeaters placed on the routed
+wires in the second repair round (runs R11 to R13) lost setup, since their new nets were routed
+round the macros again (runs/r13_rebuild.rst).
+
+The ECO revision's figures come from run E7: the two ECO stages on R10 and a new ECO sign-off
+round (flow/eco_polish.tcl: the overflow stage's database extracted, repeaters on the routed
+wires of its own violating nets, its own cells sized), flow of 3101a41, signed with `--record`:
+**SIGNOFF OPEN bre-eco: open: slack, electrical** (runs/e7_signoff/summary.txt; figures below).
+Its setup misses by 0.065 ns on the base's own endpoint; E6's miss of the overflow stage
+(-0.282 ns) passes, and its clock checks pass.
 
 ## Targets
 
 Function figures are the sign-off command's at commit 1ecd44b (RTL unchanged since; R10's run
 repeats them). Layout and timing figures are the sign-off command's on run R10 (base, flow of
-e084a1a, runs/r10_rebuild.rst) and run E5 (ECO revision, on R7, flow of 5697d1d,
-runs/r7_rebuild.rst), with extracted parasitics, unless a row names another run. Runs are listed
+e084a1a, runs/r10_rebuild.rst) and run E7 (ECO revision, on R10, flow of 3101a41,
+runs/r13_rebuild.rst), with extracted parasitics, unless a row names another run. Runs are listed
 in runs/runs.rst.
 
-| target | specification | base revision (R10) | ECO revision (E5, on R7) |
+| target | specification | base revision (R10) | ECO revision (E7, on R10) |
 |---|---|---|---|
 | function: records bit-exact against the model | every bench run passes | met: every run on the RTL and on both netlists | met: every run on the patched RTL and on the ECO netlists |
 | burst time, eight full-span iterations | at most 5,000 cycles | 4,537 cycles | 4,537 cycles |
 | iteration time | at most 600 cycles | 568 cycles | 568 cycles |
 | ECO changes visible in the sustained run | rounding_changed and overflow_flagged at least 1 | not applicable | met: rounding_changed 1, overflow_flagged 1 |
 | line and branch coverage | at least 90% | 99.2% and 99.2% | 99.2% and 99.2% |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (first draw), 30 of 30 and 18 of 20 (second) | passes (E5; E4: 30 of 30 and 19 of 20, first draw) |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (first draw), 30 of 30 and 18 of 20 (second) | passes (E7; E4: 30 of 30 and 19 of 20, first draw) |
 | equivalence | netlist equal to the RTL | met | met: each stage against its patched RTL |
-| instances per ECO | at most 300 added, removed or moved | not applicable | met: rounding 84 (60 added, 24 removed), overflow 125 by the command |
-| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | not met: -0.020 ns, 1 endpoint, u_solver/g_lane[1].centred_held[73] behind a 439 fF net (R7: -0.248 ns) | not met: -0.311 ns, 19 endpoints, TNS -2.632 ns, the base's SRAM read path into u_regs (E4: -6.886 ns into u_correlator/wrapped) |
-| hold, every corner | slack at least 0 | met, +0.103 ns worst, both modes | met, +0.096 ns |
-| clock insertion to every flop and macro clock pin | at most 3.0 ns | not met: 3.504 ns at ss_100C_1v60, mean 2.859 ns (own script; R7 3.449 ns) | not met: 3.452 ns, mean 2.856 ns (own script) |
-| port registers against the mean clock arrival | within 0.5 ns (sign-off bar) | met: 0.473 ns, 0 of 175 registers (R7: 0.541 ns) | not met: 0.547 ns, 9 of 175 |
+| instances per ECO | at most 300 added, removed or moved | not applicable | met: rounding 84 (60 added, 24 removed), overflow 133 with the ECO sign-off round's 7 repeaters, by the command |
+| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | not met: -0.020 ns, 1 endpoint, u_solver/g_lane[1].centred_held[73] behind a 439 fF net (R7: -0.248 ns) | not met: -0.065 ns, 1 endpoint, the base's u_solver/g_lane[1].centred_held[73] (E6 before the ECO sign-off round: -0.282 ns, 4 endpoints, at the stage's new cell in the SRAM read into u_regs) |
+| hold, every corner | slack at least 0 | met, +0.103 ns worst, both modes | met, +0.098 ns |
+| clock insertion to every flop and macro clock pin | at most 3.0 ns | not met: 3.504 ns at ss_100C_1v60, mean 2.859 ns (own script; R7 3.449 ns) | not met: 3.534 ns, mean 2.864 ns (own script) |
+| port registers against the mean clock arrival | within 0.5 ns (sign-off bar) | met: 0.473 ns, 0 of 175 registers (R7: 0.541 ns) | met: 0.499 ns, 0 of 175 (E6: 0.515 ns) |
 | clock-pin slew at tt_025C_1v80 | at most 150 ps (sign-off bar) | met | met |
 | port budgets (5.3, 6.7, 6.0, 16 ns) | as the limits give | constrained; the sdc check passes | constrained; the sdc check passes |
 | outline | about 1.4:1 at 44% | core 3,128.0 x 2,233.1 um (1.401:1), 44.03% at the floorplan | same outline (frozen) |
 | pin edges | samples and stamp west, results east, ring north, clock and scan south | held by the floorplan check | frozen |
 | routing layers | signals met1 to met5, grid met4 and met5 | 0 router violations, 0 DRC violations, LVS clean | 0 router violations, DRC and LVS clean |
-| slew and capacitance | 1 ns slew, Liberty capacitance | not met: 149 slew and 5 capacitance pins (SRAM data-out) at ss, worst 1.517 ns; every input port buffered (R7: 185 and 3, 5 ports unbuffered) | not met: 237 slew and 7 capacitance pins at ss (worst u_correlator/overflow_cell2/A 3.613 ns); the base's 5 unbuffered input ports |
+| slew and capacitance | 1 ns slew, Liberty capacitance | not met: 149 slew and 5 capacitance pins (SRAM data-out) at ss, worst 1.517 ns; every input port buffered (R7: 185 and 3, 5 ports unbuffered) | not met: 173 slew pins at ss (worst 1.518 ns on a base net; 5 on the overflow stage's cells, against about 47 on E6) and the base's 5 SRAM data-out capacitance pins |
 | antennas | no violation | met: 0 nets | met: 0 nets |
-| static IR drop | within 3% per rail | passes at 129.5 mW | passes at 129.5 mW (E5) |
-| scan | full scan, 8 chains | 8 chains (7 on clk, 1 on ring_clk) shift correctly (R10) | 8 chains shift correctly with the new flops (857 to 264 flops) |
+| static IR drop | within 3% per rail | passes at 129.5 mW | passes at 129.5 mW (E7) |
+| scan | full scan, 8 chains | 8 chains (7 on clk, 1 on ring_clk) shift correctly (R10) | 8 chains shift correctly with the new flops (857 to 264 flops, E7) |
 | control outputs after reset | never unknown | none unknown (Icarus, four-state; R10) | not run on the ECO RTL |
 | size | about 38,000 cells planned | 76,035 cells at synthesis (two lanes) | 75,245 cells at synthesis of the patched RTL |
 
@@ -113,8 +116,13 @@ Closed:
   timed every input with 1.39 ns more delay and every output with 1.39 ns more hold than the
   sign-off, which cost R9 its setup and put hold buffers on the result outputs.
 - The scan shift simulation passes on all eight chains of R7.
-- The ECO revision: its specification, model, cases, RTL patches and bench patch (eco/), and the
-  two ECO stages on the base's routed database (run E5 on R7: 84 and 125 instances; the ECO revision's sign-off passes equivalence, frozen, bench and gate-level checks, DRC and LVS; the delay split keeps 4.511 ns of setup slack after the rounding stage by the project's own script; the scan shift passes on the ECO database). E4 on R5 built the views of both revisions; E5's views were still building when this was written.
+- The ECO revision: its specification, model, cases, RTL patches and bench patch (eco/), the
+  two ECO stages on the base's routed database and the ECO sign-off round after them (run E7 on
+  R10: 84 and 133 instances; the ECO revision's sign-off passes equivalence, frozen, bench and
+  gate-level checks, clocks, DRC, LVS, antennas and IR drop; the delay split keeps 4.141 ns of
+  setup slack after the rounding stage by the project's own script; the scan shift passes on the
+  ECO database). `make views` builds the hand-off views of both revisions (R10 and E7) and their
+  content check passes.
 
 Open (each with its figure in signoff/pending):
 
@@ -122,8 +130,11 @@ Open (each with its figure in signoff/pending):
   ``u_solver/place10864`` (clkbuf_16) drives 439 fF to ``u_solver/g_lane[1].centred_held[73]``,
   whose D pin sees 1.32 ns of slew and so 1.39 ns of setup time. The second sign-off round read
   +0.08 ns after four pin swaps, and their reroute moved it back. A repeater at that register,
-  placed by the second repair round, is the fix; repeaters placed in the sign-off rounds cost
-  setup in the trials R9Q and R9S (runs/r9q_polish_trials.rst). R7's miss, the SRAM read into
+  placed by the second repair round, was tried as the fix; repeaters placed in the sign-off rounds cost
+  setup in the trials R9Q and R9S (runs/r9q_polish_trials.rst), and repeaters on the routed
+  wires in the second repair round (R11 to R13) read -2.29 ns in that round's extraction, since
+  their new nets were routed round the macros again (runs/r13_rebuild.rst). The net crosses the
+  band of 2 KB macros by a 54 um channel; what is left is a placement fix. R7's miss, the SRAM read into
   ``u_regs`` (-0.248 ns), passes in R10. A fence for that read (R8) failed
   (runs/r8_window_fence.rst).
 - Clock insertion delay is 3.504 ns against 3.0 ns (R10; R7 3.449 ns, R5 3.408 ns). Trunk fanouts, roots, lift
@@ -132,25 +143,26 @@ Open (each with its figure in signoff/pending):
   3.449 ns at the sign-off RC. A 0.6 um rule on the root and row nets read 3.232 ns at detailed
   route and brought the port spread to 0.379 ns, but the second repair round's router then broke
   44 of those nets (DRT-0206), so the rule is off (runs/r6_ndr_trial.rst).
-- The ECO revision (E5 on R7) misses setup by 0.311 ns on 19 endpoints, on the base's SRAM read
-  path; the overflow stage's new flop ``u_correlator/wrapped``, -6.886 ns in E4, is no longer
-  among the misses with the stages' local repair (flow/local_repair.tcl). Its new nets still miss
-  slew and capacitance (``u_correlator/overflow_cell2/A`` 3.613 ns, ``wrapped`` Q 248.6 fF).
-- E4's nwell.2a gaps are closed: with flow/eco_fill.tcl in the chain, E5's DRC and LVS pass.
-- E5's rounding-stage sign-off (the intermediate database) had not finished when these figures
-  were written; E4's rounding stage read -0.031 ns.
+- The ECO revision (E7 on R10) misses setup by 0.065 ns on one endpoint, the base's own
+  ``centred_held[73]``; E6's miss at the overflow stage's new cell in the SRAM read into
+  ``u_regs`` (-0.282 ns) passes after the ECO sign-off round. Its slew misses are the base's but
+  for 5 pins on the stage's cells (E6: about 47, ``u_correlator/overflow_cell2/A`` 3.507 ns).
+  Its rounding-stage sign-off (the intermediate database, its listed checks): ``SIGNOFF PARTIAL bre-eco: 21 passed; open: slack, electrical``, setup -0.025 ns
+  on the base's endpoint, every clock check passing (E6's rounding stage, unchanged in E7).
 - Slew over 1 ns on 149 pins at ss (4 at tt) and capacitance on 5 SRAM data-out pins (R10; R7
   185 and 3), worst 1.517 ns at ``wire22534/A``. The routed nets read longer than the placement
   estimate that the second repair round places its repeaters from; repeaters in the sign-off
   round took the count to 72 to 90 pins on R9's database but cost setup, so they are off
-  (runs/r9q_polish_trials.rst).
+  (runs/r9q_polish_trials.rst); repeaters on the routed wires in the second repair round (R11 to
+  R13) cost setup too (runs/r13_rebuild.rst). 20 of the pins are the row-5 clock trunks, which
+  run 2.3 to 3.2 mm round ``u_der1`` and the band macros.
 - R10's ``make signoff`` gave ``SIGNOFF FAIL bre: 26 passed; failed: clocks, record; open: slack,
   electrical``: clocks only on its pending row, which asked to be removed, and the record on
   excepted endpoints (2,802 against 2,816); with the row removed and ``--record``, ``SIGNOFF OPEN
   bre: 27 passed; open: slack, electrical`` (runs/r10_signoff/summary.txt, runs/signoff.csv). The
-  ECO stages on R10 (E6) built, with scan shift and delay-split slack passing, but the ECO
-  sign-offs were stopped unfinished; the own insertion check on E6 reads 3.555 ns and a port
-  spread of 0.544 ns, so the ECO revision's clock row stays open. Earlier, R7's ``make signoff`` signed the base (26 checks pass; its record group failed on power
+  ECO stages on R10 (E6) were signed later: ``SIGNOFF FAIL bre-eco: 27 passed; failed: record;
+  open: slack, clocks, electrical`` (runs/r13_rebuild.rst); with the ECO sign-off round (E7) the
+  clock row was removed and the command gave ECO_VERDICT. Earlier, R7's ``make signoff`` signed the base (26 checks pass; its record group failed on power
   129.49 mW and 2,816 excepted endpoints against R5's recorded 125.6 mW and 2,716; signed again
   with ``--record``: ``SIGNOFF OPEN bre: 26 passed; open: slack, clocks, electrical``,
   runs/r7_signoff/summary.txt, runs/signoff.csv) and built both ECO stages on R7 (E5), whose overflow-stage sign-off gives ``SIGNOFF FAIL
@@ -165,9 +177,10 @@ Open (each with its figure in signoff/pending):
   revision corrects it.
 - Mutant survivors that stand, with their arguments, are in doc/verification.rst.
 - Release 1.0 is not tagged, since neither revision passes sign-off.
-- The README's base figures come from R10 (flow of e084a1a) and its ECO figures from E5 (on R7,
-  flow of 5697d1d), unless a line names another run. Commits after e084a1a change only records,
-  the pending rows, runs/signoff.csv and this file.
+- The README's base figures come from R10 (flow of e084a1a, whose base stages 3101a41 keeps
+  unchanged) and its ECO figures from E7 (on R10, flow of 3101a41), unless a line names another
+  run. Commits after 3101a41 change only records, the pending rows, runs/signoff.csv and this
+  file.
 
 
 ## Releases
@@ -175,8 +188,9 @@ Open (each with its figure in signoff/pending):
 None yet. Release 1.0 is to be the commit whose `make signoff` from a clean checkout gives SIGNOFF
 PASS on both revisions (or only misses that three well-founded attempts have missed), tagged
 `v1.0`, with `signoff run --release` on both configurations recorded here. At e084a1a (R10) the base
-is open on setup (-0.020 ns) and on slew and capacitance, and the ECO revision was not signed at
-that flow, so no tag is made and the release run is not made.
+is open on setup (-0.020 ns) and on slew and capacitance, and at 3101a41 (E7) the ECO revision is
+open on setup (-0.065 ns, the base's endpoint) and on slew and capacitance, so no tag is made
+and the release run is not made.
 
 ## Using the repository
 
@@ -202,7 +216,7 @@ check, and the sign-off command's early checks on the placed database. It ends w
 | `make scansim` | shift through every scan chain of the stitched netlist |
 | `make eco-rtl` | the ECO revision's RTL in build/eco/rtl/ (rtl/ with both patches); `eco-rounding`, `eco-overflow` apply one each |
 | `make eco-lint`, `make eco-synth` | Verilator lint and read_slang elaboration, or the flow's synthesis, of the ECO revision |
-| `make eco` | the ECO revision's two stages (rounding, then overflow) on the base's routed database, in build/flow/eco/ |
+| `make eco` | the ECO revision's two stages (rounding, then overflow) on the base's routed database, then the ECO sign-off round (eco/3_polish: extraction, repeaters on the routed wires of the overflow stage's violating nets, sizing of its own cells), in build/flow/eco/ |
 | `make eco-tb`, `make eco-scansim`, `make eco-slack` | the ECO bench in build/eco/tb, scan shift of the ECO database, delay-split slack before and after rounding |
 
 `build/` holds every result and is not committed.
