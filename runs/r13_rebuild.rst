@@ -131,5 +131,8 @@ and pass their own content check.
 
 The first E7 sign-off with ``--record`` gave ``SIGNOFF FAIL bre-eco (not signed off): 27 passed;
 failed: clocks; open: slack, electrical``: clocks failed only on its pending row, which asked
-to be removed since every clock item passes. The row is removed and the command ran again
-(runs/e7_signoff/summary.txt).
+to be removed since every clock item passes. The row is removed and the command ran again with
+``--record``: ``SIGNOFF OPEN bre-eco (not signed off): 28 passed; open: slack, electrical``
+(runs/e7_signoff/summary.txt, runs/signoff.csv). The rounding stage's run (its listed checks, on
+E6's unchanged rounding database) gives ``SIGNOFF PARTIAL bre-eco: 21 passed; open: slack,
+electrical``, setup -0.025 ns on the base's endpoint.

@@ -26,7 +26,8 @@ round the macros again (runs/r13_rebuild.rst).
 The ECO revision's figures come from run E7: the two ECO stages on R10 and a new ECO sign-off
 round (flow/eco_polish.tcl: the overflow stage's database extracted, repeaters on the routed
 wires of its own violating nets, its own cells sized), flow of 3101a41, signed with `--record`:
-**SIGNOFF OPEN bre-eco: open: slack, electrical** (runs/e7_signoff/summary.txt; figures below).
+**SIGNOFF OPEN bre-eco: 28 passed; open: slack, electrical** (runs/e7_signoff/summary.txt;
+figures below).
 Its setup misses by 0.065 ns on the base's own endpoint; E6's miss of the overflow stage
 (-0.282 ns) passes, and its clock checks pass.
 
@@ -162,7 +163,8 @@ Open (each with its figure in signoff/pending):
   bre: 27 passed; open: slack, electrical`` (runs/r10_signoff/summary.txt, runs/signoff.csv). The
   ECO stages on R10 (E6) were signed later: ``SIGNOFF FAIL bre-eco: 27 passed; failed: record;
   open: slack, clocks, electrical`` (runs/r13_rebuild.rst); with the ECO sign-off round (E7) the
-  clock row was removed and the command gave ECO_VERDICT. Earlier, R7's ``make signoff`` signed the base (26 checks pass; its record group failed on power
+  clock row was removed and the command gave ``SIGNOFF OPEN bre-eco: 28 passed; open: slack,
+  electrical`` (runs/e7_signoff/summary.txt, runs/signoff.csv). Earlier, R7's ``make signoff`` signed the base (26 checks pass; its record group failed on power
   129.49 mW and 2,816 excepted endpoints against R5's recorded 125.6 mW and 2,716; signed again
   with ``--record``: ``SIGNOFF OPEN bre: 26 passed; open: slack, clocks, electrical``,
   runs/r7_signoff/summary.txt, runs/signoff.csv) and built both ECO stages on R7 (E5), whose overflow-stage sign-off gives ``SIGNOFF FAIL
