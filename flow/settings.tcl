@@ -24,7 +24,7 @@ set tap_distance 14.0
 set south_strip 80.0              ;# far-port read registers and clock entry
 set replica_gap 200.0             ;# far-port read buses run north between the replica macros
 set correlator_band 520.0
-set bank_channel 55.0
+set bank_channel 100.0            ;# R10's 55 um channels ran 80 to 90% full: 326 nets cross the band, most at x 1.1 to 2.5 mm
 set fft_channel 60.0
 set north_strip 60.0
 set coarse_band_min 200.0
