@@ -69,13 +69,14 @@ The figures below are from run R5 (base) and run E4 (both ECO stages on R5's dat
 ``make signoff`` run from a clean checkout at 1c8a2f6 (runs/r5_rebuild.rst,
 runs/r5_eco_stages.rst): views written by ``make views`` with one corner loaded in each session,
 and ``make insertion``. A rebuilt run replaces a column. Runs R7 and E5 (flow of 5697d1d,
-runs/r7_rebuild.rst), and R10 and E7 (runs/r10_rebuild.rst, runs/r13_rebuild.rst), have been
-built and signed since, and R10's and E7's views build and pass their content check, but their
+runs/r7_rebuild.rst), R10 and E7 (runs/r10_rebuild.rst, runs/r13_rebuild.rst) and R14
+(runs/r14_channels.rst) have been built and signed since, and R10's and E7's views build and
+pass their content check (R14's are not yet written), but their
 arcs are not yet read into these tables: they still describe R5 and E4. Clock figures at
 ss_100C_1v60 with the calibre-derived RC (insertion mean, worst, port registers from the mean
 by the project's script, and by the sign-off command): R7 2.853, 3.449, 0.570 and 0.541 ns; E5
 2.856, 3.452 and 0.577 ns; R10 2.859, 3.504, 0.499 and 0.473 ns; E7 2.864, 3.534, 0.526 and
-0.499 ns.
+0.499 ns; R14 2.769, 3.211, 0.322 and 0.308 ns.
 
 Clock tree arcs of the Liberty views (rise, ns, no derate):
 

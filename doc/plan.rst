@@ -573,7 +573,10 @@ FFT row and north strip           397.5 um    ``u_fftw``, ``u_ref`` at the centr
 ================================  ==========  ==========================================================
 
 The three replica macros are 683 um wide and stand 200 um apart, so the 96 read bits of their far
-ports run north through the gaps. The four bank macros stand 55 um apart and the FFT pair 60 um.
+ports run north through the gaps. The four bank macros stand 100 um apart and the FFT pair 60 um: about
+400 nets cross the bank row between the correlator band and the solver, most of them between x =
+1.1 and 2.5 mm, and with 55 um channels the router took many of them round the macros (run R14
+against R10, runs/r14_channels.rst).
 Each macro's top edge sits 0.8 um above a multiple of 6.9 um, which the router needs to reach its
 pins. Halos of 5 um and soft blockages at the channel mouths keep cells out of the channels'
 ends. The read buses converge on the correlator from three sides, so the correlator band is placed

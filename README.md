@@ -8,38 +8,33 @@ register ring. It is one flat sky130hd block with nine sky130 SRAM macros, clock
 delivered in two revisions: the base, and an ECO revision (delay rounding and an accumulator
 overflow flag) made by two scripted stages on the base's routed database.
 
-![routed layout of R10, cells coloured by unit, clock trunk in red](runs/r10_layout.png)
+![routed layout of R14, cells coloured by unit, clock trunk in red](runs/r14_layout.png)
 
 Neither revision is **signed off**, and release 1.0 is not made. The base revision's figures come
-from run R10, `make signoff` from a clean checkout, with the flow of commit e084a1a (started at
-e0ffb7d and restarted twice in the same build folder at stage boundaries, the earlier stages
-kept by their input hashes; runs/r10_rebuild.rst), signed again with `--record`: **SIGNOFF OPEN
-bre: 27 passed; open: slack, electrical** (runs/r10_signoff/summary.txt). Setup misses by
-0.020 ns on one endpoint, a slew-limited register input in the solver; slew (149 pins) and SRAM
-data-out capacitance (5 pins) are open; every clock check passes (port spread 0.473 ns), every
-input port meets a buffer, and hold, equivalence, bench, coverage, mutants, gate simulation,
-DRC, LVS, antennas, power and IR drop pass. The project's own insertion check fails: 3.504 ns
-against 3.0 ns. The base flow's files are those of e084a1a again: repeaters placed on the routed
-wires in the second repair round (runs R11 to R13) lost setup, since their new nets were routed
-round the macros again (runs/r13_rebuild.rst).
+from run R14, flow of 8feeaad: R10's flow with the bank row's channels widened from 55 to 100 um,
+the stages from macro placement on run again (runs/r14_channels.rst), signed with `--record`:
+**SIGNOFF OPEN bre: 27 passed; open: clocks, electrical** (runs/r14_signoff/summary.txt). Setup is met at ss_100C_1v60 (+0.133 ns; R10
+missed by 0.020 ns on a net routed round the macros), and so are hold, equivalence, bench,
+coverage, mutants, gate simulation, DRC, LVS, antennas, power and IR drop. Open: one `ring_clk`
+pin over the 150 ps clock-slew bar at tt (169.5 ps), slew on 33 pins (R10: 149) and capacitance
+on 5 SRAM data-out pins. The project's own insertion check fails: 3.211 ns against 3.0 ns (R10:
+3.504 ns).
 
-The ECO revision's figures come from run E7: the two ECO stages on R10 and a new ECO sign-off
-round (flow/eco_polish.tcl: the overflow stage's database extracted, repeaters on the routed
-wires of its own violating nets, its own cells sized), flow of 3101a41, signed with `--record`:
-**SIGNOFF OPEN bre-eco: 28 passed; open: slack, electrical** (runs/e7_signoff/summary.txt;
-figures below).
-Its setup misses by 0.065 ns on the base's own endpoint; E6's miss of the overflow stage
-(-0.282 ns) passes, and its clock checks pass.
+The ECO revision's figures come from run E7: the two ECO stages on R10 and the ECO sign-off
+round (flow/eco_polish.tcl), flow of 3101a41, signed with `--record`: **SIGNOFF OPEN bre-eco: 28
+passed; open: slack, electrical** (runs/e7_signoff/summary.txt). It has **not yet been rebuilt
+on R14**: `make signoff` at this commit builds the ECO stages on R14's database, and those figures
+are not yet measured. E7's setup misses by 0.065 ns on the base R10's own endpoint.
 
 ## Targets
 
-Function figures are the sign-off command's at commit 1ecd44b (RTL unchanged since; R10's run
-repeats them). Layout and timing figures are the sign-off command's on run R10 (base, flow of
-e084a1a, runs/r10_rebuild.rst) and run E7 (ECO revision, on R10, flow of 3101a41,
+Function figures are the sign-off command's at commit 1ecd44b (RTL unchanged since; R14's run
+repeats them). Layout and timing figures are the sign-off command's on run R14 (base, flow of
+8feeaad, runs/r14_channels.rst) and run E7 (ECO revision, on R10, flow of 3101a41,
 runs/r13_rebuild.rst), with extracted parasitics, unless a row names another run. Runs are listed
 in runs/runs.rst.
 
-| target | specification | base revision (R10) | ECO revision (E7, on R10) |
+| target | specification | base revision (R14) | ECO revision (E7, on R10) |
 |---|---|---|---|
 | function: records bit-exact against the model | every bench run passes | met: every run on the RTL and on both netlists | met: every run on the patched RTL and on the ECO netlists |
 | burst time, eight full-span iterations | at most 5,000 cycles | 4,537 cycles | 4,537 cycles |
@@ -49,19 +44,19 @@ in runs/runs.rst.
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (first draw), 30 of 30 and 18 of 20 (second) | passes (E7; E4: 30 of 30 and 19 of 20, first draw) |
 | equivalence | netlist equal to the RTL | met | met: each stage against its patched RTL |
 | instances per ECO | at most 300 added, removed or moved | not applicable | met: rounding 84 (60 added, 24 removed), overflow 133 with the ECO sign-off round's 7 repeaters, by the command |
-| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | not met: -0.020 ns, 1 endpoint, u_solver/g_lane[1].centred_held[73] behind a 439 fF net (R7: -0.248 ns) | not met: -0.065 ns, 1 endpoint, the base's u_solver/g_lane[1].centred_held[73] (E6 before the ECO sign-off round: -0.282 ns, 4 endpoints, at the stage's new cell in the SRAM read into u_regs) |
-| hold, every corner | slack at least 0 | met, +0.103 ns worst, both modes | met, +0.098 ns |
-| clock insertion to every flop and macro clock pin | at most 3.0 ns | not met: 3.504 ns at ss_100C_1v60, mean 2.859 ns (own script; R7 3.449 ns) | not met: 3.534 ns, mean 2.864 ns (own script) |
-| port registers against the mean clock arrival | within 0.5 ns (sign-off bar) | met: 0.473 ns, 0 of 175 registers (R7: 0.541 ns) | met: 0.499 ns, 0 of 175 (E6: 0.515 ns) |
-| clock-pin slew at tt_025C_1v80 | at most 150 ps (sign-off bar) | met | met |
+| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | met: +0.133 ns (R10: -0.020 ns, 1 endpoint, u_solver/g_lane[1].centred_held[73] behind a net routed round the macros) | not met: -0.065 ns, 1 endpoint, the base's u_solver/g_lane[1].centred_held[73] (E6 before the ECO sign-off round: -0.282 ns, 4 endpoints, at the stage's new cell in the SRAM read into u_regs) |
+| hold, every corner | slack at least 0 | met, +0.101 ns worst, both modes | met, +0.098 ns |
+| clock insertion to every flop and macro clock pin | at most 3.0 ns | not met: 3.211 ns at ss_100C_1v60, mean 2.769 ns, 829 pins over (own script; R10 3.504 ns) | not met: 3.534 ns, mean 2.864 ns (own script) |
+| port registers against the mean clock arrival | within 0.5 ns (sign-off bar) | met: 0.308 ns, 0 of 175 registers (R10: 0.473 ns) | met: 0.499 ns, 0 of 175 (E6: 0.515 ns) |
+| clock-pin slew at tt_025C_1v80 | at most 150 ps (sign-off bar) | not met: 1 pin, u_ring_node/ring_out_data[0] at 169.5 ps, on a ring_clk branch net beside six leaf buffers (R10: met) | met |
 | port budgets (5.3, 6.7, 6.0, 16 ns) | as the limits give | constrained; the sdc check passes | constrained; the sdc check passes |
 | outline | about 1.4:1 at 44% | core 3,128.0 x 2,233.1 um (1.401:1), 44.03% at the floorplan | same outline (frozen) |
 | pin edges | samples and stamp west, results east, ring north, clock and scan south | held by the floorplan check | frozen |
 | routing layers | signals met1 to met5, grid met4 and met5 | 0 router violations, 0 DRC violations, LVS clean | 0 router violations, DRC and LVS clean |
-| slew and capacitance | 1 ns slew, Liberty capacitance | not met: 149 slew and 5 capacitance pins (SRAM data-out) at ss, worst 1.517 ns; every input port buffered (R7: 185 and 3, 5 ports unbuffered) | not met: 173 slew pins at ss (worst 1.518 ns on a base net; 5 on the overflow stage's cells, against about 47 on E6) and the base's 5 SRAM data-out capacitance pins |
+| slew and capacitance | 1 ns slew, Liberty capacitance | not met: 33 slew and 5 capacitance pins (SRAM data-out, worst 36.36 fF) at ss, worst slew 1.556 ns; every input port buffered (R10: 149 and 5) | not met: 173 slew pins at ss (worst 1.518 ns on a base net; 5 on the overflow stage's cells, against about 47 on E6) and the base's 5 SRAM data-out capacitance pins |
 | antennas | no violation | met: 0 nets | met: 0 nets |
-| static IR drop | within 3% per rail | passes at 129.5 mW | passes at 129.5 mW (E7) |
-| scan | full scan, 8 chains | 8 chains (7 on clk, 1 on ring_clk) shift correctly (R10) | 8 chains shift correctly with the new flops (857 to 264 flops, E7) |
+| static IR drop | within 3% per rail | passes at 129.4 mW | passes at 129.5 mW (E7) |
+| scan | full scan, 8 chains | 8 chains (7 on clk, 1 on ring_clk) shift correctly (R14) | 8 chains shift correctly with the new flops (857 to 264 flops, E7) |
 | control outputs after reset | never unknown | none unknown (Icarus, four-state; R10) | not run on the ECO RTL |
 | size | about 38,000 cells planned | 76,035 cells at synthesis (two lanes) | 75,245 cells at synthesis of the patched RTL |
 
@@ -110,9 +105,12 @@ Closed:
   an incremental global route or a diode repair leaves flagged as congested are written again
   without the flag before each detailed route, since the router refuses them (DRT-0352, which
   stopped R6).
-- The clock-pin slew at tt_025C_1v80 (R7, eight registers a clock gate) and, in R10, every clock
-  check of the sign-off command, the port spread included (0.473 ns).
-- Every input port meets a buffer (R10).
+- Setup at ss_100C_1v60 (R14: +0.133 ns). R10 missed by 0.020 ns on a net that the router took
+  round the bank row's macros; with the row's channels at 100 um in place of 55 (R14) the longest
+  detour of a crossing net fell from 2.3 mm to 1.0 mm, the row-5 clock trunks run straight
+  through the middle channel, and the slew pins fell from 149 to 33 (runs/r14_channels.rst).
+- The port spread of the sign-off command's clock checks (R14: 0.308 ns, 0 of 175; R10 0.473 ns).
+- Every input port meets a buffer (R10, R14).
 - The routed-database rounds read the port budgets after their parasitics (2af3ac5): before, they
   timed every input with 1.39 ns more delay and every output with 1.39 ns more hold than the
   sign-off, which cost R9 its setup and put hold buffers on the result outputs.
@@ -127,36 +125,34 @@ Closed:
 
 Open (each with its figure in signoff/pending):
 
-- Setup misses by 0.020 ns at ss_100C_1v60 on one endpoint (R10):
-  ``u_solver/place10864`` (clkbuf_16) drives 439 fF to ``u_solver/g_lane[1].centred_held[73]``,
-  whose D pin sees 1.32 ns of slew and so 1.39 ns of setup time. The second sign-off round read
-  +0.08 ns after four pin swaps, and their reroute moved it back. A repeater at that register,
-  placed by the second repair round, was tried as the fix; repeaters placed in the sign-off rounds cost
-  setup in the trials R9Q and R9S (runs/r9q_polish_trials.rst), and repeaters on the routed
-  wires in the second repair round (R11 to R13) read -2.29 ns in that round's extraction, since
-  their new nets were routed round the macros again (runs/r13_rebuild.rst). The net crosses the
-  band of 2 KB macros by a 54 um channel; what is left is a placement fix. R7's miss, the SRAM read into
-  ``u_regs`` (-0.248 ns), passes in R10. A fence for that read (R8) failed
-  (runs/r8_window_fence.rst).
-- Clock insertion delay is 3.504 ns against 3.0 ns (R10; R7 3.449 ns, R5 3.408 ns). Trunk fanouts, roots, lift
+- One clock pin over the 150 ps slew bar at tt_025C_1v80 (R14): ``u_ring_node/ring_out_data[0]``
+  at 169.5 ps, which the ``ring_clk`` tree builder hung on the branch net
+  ``clknet_1_1__leaf_ring_clk`` beside six leaf buffers. R10 met it.
+- Clock insertion delay is 3.211 ns against 3.0 ns, mean 2.769 ns, 829 pins over (R14; R10 3.504 ns, R7 3.449 ns, R5 3.408 ns). The wider channels took 0.29 ns off by straighter trunks. Trunk fanouts, roots, lift
   buffers and layers (runs/r3_clock_trials.rst), trunk repeaters and a tree without the tap level
   (runs/r5_clock_trials.rst) each missed; eight registers a gate read 3.182 ns at global route but
   3.449 ns at the sign-off RC. A 0.6 um rule on the root and row nets read 3.232 ns at detailed
   route and brought the port spread to 0.379 ns, but the second repair round's router then broke
   44 of those nets (DRT-0206), so the rule is off (runs/r6_ndr_trial.rst).
-- The ECO revision (E7 on R10) misses setup by 0.065 ns on one endpoint, the base's own
+- The ECO revision has not been rebuilt on R14: its figures are E7's, on R10. E7 misses setup by 0.065 ns on one endpoint, the base's own
   ``centred_held[73]``; E6's miss at the overflow stage's new cell in the SRAM read into
   ``u_regs`` (-0.282 ns) passes after the ECO sign-off round. Its slew misses are the base's but
   for 5 pins on the stage's cells (E6: about 47, ``u_correlator/overflow_cell2/A`` 3.507 ns).
   Its rounding-stage sign-off (the intermediate database, its listed checks): ``SIGNOFF PARTIAL bre-eco: 21 passed; open: slack, electrical``, setup -0.025 ns
   on the base's endpoint, every clock check passing (E6's rounding stage, unchanged in E7).
-- Slew over 1 ns on 149 pins at ss (4 at tt) and capacitance on 5 SRAM data-out pins (R10; R7
-  185 and 3), worst 1.517 ns at ``wire22534/A``. The routed nets read longer than the placement
-  estimate that the second repair round places its repeaters from; repeaters in the sign-off
-  round took the count to 72 to 90 pins on R9's database but cost setup, so they are off
-  (runs/r9q_polish_trials.rst); repeaters on the routed wires in the second repair round (R11 to
-  R13) cost setup too (runs/r13_rebuild.rst). 20 of the pins are the row-5 clock trunks, which
-  run 2.3 to 3.2 mm round ``u_der1`` and the band macros.
+- Slew over 1 ns on 33 pins at ss (worst 1.556 ns on a multiplier net in ``u_correlator``) and
+  capacitance on 5 SRAM data-out pins (worst ``u_bb0o/u_sram/dout1[3]``, 36.36 fF against 27.56 fF)
+  (R14; R10 149 and 5, R7 185 and 3). The data-out nets run along the macro's edge to their first
+  buffer; no buffer stands at the pin. Repeaters in the sign-off round (runs/r9q_polish_trials.rst)
+  and on the routed wires of the second repair round (runs/r13_rebuild.rst) cost setup on R9 and
+  R11 to R13 and are off.
+- R14 was signed with ``--record``: ``SIGNOFF OPEN bre (not signed off): 27 passed; open: clocks, electrical`` (runs/r14_signoff/summary.txt,
+  runs/signoff.csv); its first sign-off, before the pending rows were brought to its figures,
+  gave ``SIGNOFF FAIL bre (not signed off): 26 passed; failed: slack, clocks, record; open:
+  electrical``: slack only on R10's pending row, which asked to be removed since nothing fails
+  under it, clocks on the ring_clk pin above, and the record on excepted endpoints (2,794 against
+  R10's recorded 2,802). R14B, the bank channels at 55, 140 and 100 um, stopped in the second
+  repair round on DRT-1231 and was not signed (runs/r14_channels.rst).
 - R10's ``make signoff`` gave ``SIGNOFF FAIL bre: 26 passed; failed: clocks, record; open: slack,
   electrical``: clocks only on its pending row, which asked to be removed, and the record on
   excepted endpoints (2,802 against 2,816); with the row removed and ``--record``, ``SIGNOFF OPEN
@@ -179,18 +175,18 @@ Open (each with its figure in signoff/pending):
   revision corrects it.
 - Mutant survivors that stand, with their arguments, are in doc/verification.rst.
 - Release 1.0 is not tagged, since neither revision passes sign-off.
-- The README's base figures come from R10 (flow of e084a1a, whose base stages 3101a41 keeps
-  unchanged) and its ECO figures from E7 (on R10, flow of 3101a41), unless a line names another
-  run. Commits after 3101a41 change only records, the pending rows, runs/signoff.csv and this
-  file.
+- The README's base figures come from R14 (flow of 8feeaad) and its ECO figures from E7 (on R10,
+  flow of 3101a41), unless a line names another run. Commits after 8feeaad change only records,
+  the pending rows, runs/signoff.csv, scripts/band_crossings.* (an analysis of the nets that
+  cross the bank row) and the documents.
 
 
 ## Releases
 
 None yet. Release 1.0 is to be the commit whose `make signoff` from a clean checkout gives SIGNOFF
 PASS on both revisions (or only misses that three well-founded attempts have missed), tagged
-`v1.0`, with `signoff run --release` on both configurations recorded here. At e084a1a (R10) the base
-is open on setup (-0.020 ns) and on slew and capacitance, and at 3101a41 (E7) the ECO revision is
+`v1.0`, with `signoff run --release` on both configurations recorded here. At 8feeaad (R14) the base
+is open on one clock pin's slew and on slew and capacitance, and at 3101a41 (E7) the ECO revision is
 open on setup (-0.065 ns, the base's endpoint) and on slew and capacitance, so no tag is made
 and the release run is not made.
 
