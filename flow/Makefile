@@ -148,15 +148,16 @@ $(FLOW_RUN)/16_fix_slow.spef: $(FLOW_RUN)/hash/polish_extract
 $(eval $(call stage,16_fix,polish,17_polish,$(FLOW_RUN)/16_fix_slow.spef flow/local_repair.tcl flow/eco_procs.tcl))
 
 # The second sign-off round (flow/polish2.tcl) repeats the first on its
-# result, extracted again.
-SECTIONS_polish2 = $(SECTIONS_polish)
+# result, extracted again, and runs the electrical round (flow/electrical.tcl)
+# after its timing repair.
+SECTIONS_polish2 = $(SECTIONS_polish) ELECTRICAL
 $(FLOW_RUN)/hash/polish2_extract: flow/extract.tcl $(FLOW_RUN)/17_polish.odb FORCE
 	$(inputs_hash)
 
 $(FLOW_RUN)/17_polish_slow.spef: $(FLOW_RUN)/hash/polish2_extract
 	EXTRACT_STAGE=17_polish $(OPENROAD) flow/extract.tcl > $(FLOW_RUN)/logs/polish2_extract.log 2>&1 || (tail -20 $(FLOW_RUN)/logs/polish2_extract.log; false)
 
-$(eval $(call stage,17_polish,polish2,final,$(FLOW_RUN)/17_polish_slow.spef flow/polish.tcl flow/local_repair.tcl flow/eco_procs.tcl))
+$(eval $(call stage,17_polish,polish2,final,$(FLOW_RUN)/17_polish_slow.spef flow/polish.tcl flow/electrical.tcl flow/local_repair.tcl flow/eco_procs.tcl))
 
 .PHONY: fix
 fix: $(FLOW_RUN)/final.odb

@@ -43,6 +43,7 @@ repair_timing -hold -hold_margin $hold_margin
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
+if {[info exists polish_electrical] && $polish_electrical} { source flow/electrical.tcl }
 # Repeaters on the nets that the extraction reads over a slew or capacitance
 # limit, where `polish_repeaters` is set (off: runs/r9q_polish_trials.rst).
 # They come after the timing repair, since the local repair replaces the

@@ -6,6 +6,8 @@
 # in the flow and +0.027 ns at sign-off. A second round starts from wires that
 # the first round's timing has not seen, and sizes far fewer cells
 # (runs/r9q_polish_trials.rst).
+# This round also runs the electrical round (flow/electrical.tcl).
+set polish_electrical 1
 set polish_in 17_polish
 set polish_out final
 source flow/polish.tcl

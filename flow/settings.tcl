@@ -133,6 +133,15 @@ set fill_masters {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_h
 set polish_repeaters 0            ;# 1: repeaters on the extraction's slew and capacitance violators (R9P, R9Q, R9S); 0: sizing alone
 set polish_wire_length 300.0      ;# um, longest wire a driver keeps on the nets the extraction reads over a limit (R9P: 41 nets, 38 repeaters)
 set polish_slack_headroom 1.0     ;# ns, setup slack a net's driver keeps to get repeaters here (R9Q: a repeater on a tighter net took it to -0.77 ns)
+
+# ELECTRICAL
+# The electrical round inside the second sign-off round (flow/electrical.tcl).
+set electrical_slew 0.97          ;# ns, nets read over this at the slow corner get a stronger driver (R14: 10 nets over 1.0 ns, the flow's extraction reading the sign-off's figures)
+set electrical_limit 1.0          ;# ns, the constraint's bar (constraints/bre.sdc)
+set electrical_target 0.7         ;# ns, slew the new drive aims at, scaled by drive ratio
+set electrical_buffer sky130_fd_sc_hd__buf_8   ;# at an SRAM output over capacitance, or a driver with no larger size
+set branch_reach 150.0            ;# um, a register clock pin farther than this from a branch net's driver moves to a leaf buffer
+
 # ECO
 # The ECO sign-off round (flow/eco_polish.tcl): repeaters on the routed
 # wires of the violating nets that the overflow stage's cells drive.
