@@ -248,14 +248,14 @@ $(eval $(call eco_stage,overflow,2_overflow,eco/1_rounding))
 # The ECO sign-off round (flow/eco_polish.tcl): the overflow stage's
 # database extracted, repeaters on the routed wires of its violating nets,
 # and its own cells resized on that extraction.
-SECTIONS_3_polish = REPAIR ROUTING ROUTER ANTENNAS FILL POLISH ECO
+SECTIONS_3_polish = REPAIR ROUTING ROUTER ANTENNAS FILL POLISH ELECTRICAL ECO
 $(ECO)/hash/polish_extract: flow/extract.tcl $(ECO)/2_overflow.odb FORCE
 	$(inputs_hash)
 
 $(ECO)/2_overflow_slow.spef: $(ECO)/hash/polish_extract
 	EXTRACT_STAGE=eco/2_overflow $(OPENROAD) flow/extract.tcl > $(ECO)/logs/polish_extract.log 2>&1 || (tail -20 $(ECO)/logs/polish_extract.log; false)
 
-$(ECO)/hash/3_polish: flow/eco_polish.tcl flow/route_repeaters.tcl flow/route_repeaters.py flow/local_repair.tcl flow/eco_procs.tcl $(ECO)/1_rounding.odb $(ECO)/2_overflow.odb $(ECO)/2_overflow_slow.spef $(COMMON) FORCE
+$(ECO)/hash/3_polish: flow/eco_polish.tcl flow/electrical.tcl flow/route_repeaters.tcl flow/route_repeaters.py flow/local_repair.tcl flow/eco_procs.tcl $(ECO)/1_rounding.odb $(ECO)/2_overflow.odb $(ECO)/2_overflow_slow.spef $(COMMON) FORCE
 	$(inputs_hash)
 
 $(ECO)/3_polish.odb: $(ECO)/hash/3_polish

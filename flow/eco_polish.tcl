@@ -84,6 +84,15 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 
+# ELECTRICAL
+# The base's electrical round (flow/electrical.tcl) on the stage's own cells:
+# on E8 (the stages on R14) two of the stage's gates, u_correlator/
+# overflow_cell1 and u_regs/overflow_cell54, drove their flops' D pins at
+# 1.57 and 1.11 ns of slew, on short nets that get no repeater above.
+set electrical_own $own
+source flow/electrical.tcl
+foreach inst [added_instances $before] { dict set own [$inst getName] 1 }
+
 # LEGALIZATION
 # Only the stage's cells move.
 set locked {}

@@ -21,9 +21,13 @@
 #   net, when that buffer is nearer than the driver.
 # Every change keeps the logic function; the changed cells' nets lose their
 # wires and are routed again by flow/polish.tcl.
+# The ECO sign-off round (flow/eco_polish.tcl) sources this file too, with
+# `electrical_own` holding the names of the overflow stage's cells: there
+# only nets that those cells drive are repaired, and no clock pin moves,
+# since every other cell and the clock tree are frozen.
 
 set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
+set only_own [info exists electrical_own]
 
 proc electrical_distance {a b} {
     lassign [$a getAvgXY] found ax ay
@@ -106,6 +110,7 @@ foreach name $nets {
     set driver [net_driver $net]
     if {$driver eq ""} { error "electrical: no driver on $name" }
     set inst [$driver getInst]
+    if {$only_own && ![dict exists $electrical_own [$inst getName]]} continue
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock]} {
         set moved [electrical_buffer_at $net $driver $electrical_buffer electrical_buf_$count]
@@ -133,7 +138,7 @@ foreach name $nets {
 
 # 2. CLOCK PINS ON BRANCH NETS
 set moved_clock 0
-foreach net [$block getNets] {
+foreach net [expr {$only_own ? {} : [$block getNets]}] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [net_driver $net]
     if {$driver eq ""} continue
