@@ -90,6 +90,7 @@ report_worst_slack -min
 # overflow_cell1 and u_regs/overflow_cell54, drove their flops' D pins at
 # 1.57 and 1.11 ns of slew, on short nets that get no repeater above.
 set electrical_own $own
+set electrical_prefix eco_electrical_buf
 source flow/electrical.tcl
 foreach inst [added_instances $before] { dict set own [$inst getName] 1 }
 

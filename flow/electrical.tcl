@@ -13,7 +13,7 @@
 #   constraint's own bar (`electrical_limit`); a buffer with none is left.
 # - Macro outputs over their capacitance limit (R14: five SRAM data-out pins,
 #   28.8 to 36.4 fF against 27.56 fF, whose nets reach their first cell along
-#   the macro's edge): a buffer at the pin.
+#   the macro's edge): a buffer at the pin; and those near it (below).
 # - Register clock pins hung on a clock tree's branch net (a net that also
 #   drives clock buffers) farther than `branch_reach` from its driver (R14:
 #   u_ring_node/ring_out_data[0], 318 um from clkbuf_1_1__f_ring_clk, 169.5 ps
@@ -28,6 +28,8 @@
 
 set block [ord::get_db_block]
 set only_own [info exists electrical_own]
+# New buffers are named with this prefix and a count (the ECO round sets its own).
+if {![info exists electrical_prefix]} { set electrical_prefix electrical_buf }
 
 proc electrical_distance {a b} {
     lassign [$a getAvgXY] found ax ay
@@ -112,13 +114,8 @@ foreach name $nets {
     set inst [$driver getInst]
     if {$only_own && ![dict exists $electrical_own [$inst getName]]} continue
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock]} {
-        set moved [electrical_buffer_at $net $driver $electrical_buffer electrical_buf_$count]
-        puts "electrical: $name ([$inst getName]/[[$driver getMTerm] getName], $master) takes buffer electrical_buf_$count before $moved loads"
-        incr count
-        incr buffered
-        continue
-    }
+    # Macro outputs are taken in the second part.
+    if {[[$inst getMaster] isBlock]} continue
     set slew [electrical_net_slew $net]
     set ratio [expr {$slew / $electrical_target}]
     set larger [expr {$ratio > 1.0 ? [electrical_upsize $master $ratio] : ""}]
@@ -127,8 +124,8 @@ foreach name $nets {
         puts [format "electrical: %s at %.3f ns: %s %s -> %s" $name $slew [$inst getName] $master $larger]
         incr sized
     } elseif {$slew > $electrical_limit && ![string match *buf* $master]} {
-        set moved [electrical_buffer_at $net $driver $electrical_buffer electrical_buf_$count]
-        puts [format "electrical: %s at %.3f ns: no larger %s; buffer electrical_buf_%d before %d loads" $name $slew $master $count $moved]
+        set moved [electrical_buffer_at $net $driver $electrical_buffer ${electrical_prefix}_$count]
+        puts [format "electrical: %s at %.3f ns: no larger %s; buffer %s_%d before %d loads" $name $slew $master $electrical_prefix $count $moved]
         incr count
         incr buffered
     } else {
@@ -136,7 +133,36 @@ foreach name $nets {
     }
 }
 
-# 2. CLOCK PINS ON BRANCH NETS
+# 2. MACRO OUTPUTS NEAR THEIR CAPACITANCE LIMIT
+# The flow's limit check let R15's u_der1/u_sram/dout0[22] pass at 27.98 fF,
+# which the sign-off read over the kit's 27.56 fF from the same extraction.
+# So every SRAM output whose net reads over `electrical_macro_load` (fF) at
+# the slow corner, over the limit or near it, gets a buffer at its pin, where its setup slack keeps
+# `electrical_macro_slack` for the buffer's delay.
+set scene [sta::find_scene slow]
+foreach inst [expr {$only_own ? {} : [$block getInsts]}] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} { error "electrical: no single timing pin for $name" }
+        set load [expr {[[get_nets -of_objects $pin] capacitance $scene max] * 1e15}]
+        if {$load <= $electrical_macro_load} continue
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $electrical_macro_slack} {
+            puts [format "electrical: %s at %.2f fF left with %.3f ns of setup slack" $name $load $slack]
+            continue
+        }
+        set moved [electrical_buffer_at $net $iterm $electrical_buffer ${electrical_prefix}_$count]
+        puts [format "electrical: %s at %.2f fF takes buffer %s_%d before %d loads" $name $load $electrical_prefix $count $moved]
+        incr count
+        incr buffered
+    }
+}
+
+# 3. CLOCK PINS ON BRANCH NETS
 set moved_clock 0
 foreach net [expr {$only_own ? {} : [$block getNets]}] {
     if {[$net getSigType] ne "CLOCK"} continue

@@ -140,6 +140,8 @@ set electrical_slew 0.97          ;# ns, nets read over this at the slow corner 
 set electrical_limit 1.0          ;# ns, the constraint's bar (constraints/bre.sdc)
 set electrical_target 0.7         ;# ns, slew the new drive aims at, scaled by drive ratio
 set electrical_buffer sky130_fd_sc_hd__buf_8   ;# at an SRAM output over capacitance, or a driver with no larger size
+set electrical_macro_load 25.5    ;# fF, SRAM outputs over this get a buffer at the pin (the kit's limit is 27.56 fF; R15's flow passed one at 27.98)
+set electrical_macro_slack 0.5    ;# ns, setup slack an SRAM output keeps to take that buffer
 set branch_reach 150.0            ;# um, a register clock pin farther than this from a branch net's driver moves to a leaf buffer
 
 # ECO
