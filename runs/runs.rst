@@ -47,6 +47,9 @@ E6P   see record    ECO round  -0.09       -0.10       +0.09      0         not 
 E7    3101a41       ECO, GDS   -0.065      -0.065      +0.098     0         0          not run   750,400
 R14   8feeaad       GDS        +0.133      0           +0.101     0         0          not run   744,050
 R14B  see record    droute     -0.62       -36.2       not run    0         stopped    not run   not run
+E8    964a073       ECO, GDS   +0.105      0           +0.094     0         0          not run   745,480
+R15   9ff1964       GDS        +0.137      0           +0.099     0         0          not run   744,393
+R16   1d8411a       GDS        +0.132      0           +0.101     0         0          not run   744,625
 ====  ============  =========  ==========  ==========  =========  ========  =========  ========  ==============
 
 Records: :doc:`p1_place_no_adder_map`, :doc:`p2_place_adder_map`, :doc:`p3_place`, :doc:`p4_place`, :doc:`p5_place`, :doc:`t1_clock_tree_trial` (T1: trial tree, insertion 4.60 ns at global route),
@@ -75,12 +78,13 @@ parasitics, repeaters in the round, and two rounds of sizing alone; signed for s
 electrical only), :doc:`r13_rebuild` (R11 to R13: repeaters on the routed wires in the
 second repair round, withdrawn; R11C and R13C: the same with clock repeaters; E6: the ECO
 stages on R10 signed; E6P and E7: the ECO sign-off round), :doc:`r14_channels` (R14: bank channels of 100 um, setup met at
-sign-off; R14B: channels of 55, 140 and 100 um, stopped in the second repair round on DRT-1231).
+sign-off; R14B: channels of 55, 140 and 100 um, stopped in the second repair round on DRT-1231), :doc:`r15_electrical` (R15 and R16: the electrical round in
+the second sign-off round, R16 signed SIGNOFF PASS; E8 and E9: the ECO stages on R14 and R16).
 
 R12, R13 and R13C read their WNS and TNS in the flow's own extraction of the second repair
 round's database (the first sign-off round's input), and E6P in the ECO sign-off round's own
 timing after its sizing; E6 and E7 are the sign-off command's. R14B reads its WNS and TNS in the flow's own
-extraction at detailed route; R14's are the sign-off command's. R1's figures are the sign-off command's, from extracted parasitics; its cell count and area are at
+extraction at detailed route; R14's, R15's, R16's and E8's are the sign-off command's. R1's figures are the sign-off command's, from extracted parasitics; its cell count and area are at
 global route and include the clock tree and the repair buffers, not the taps. R2 is R1 after the
 ECO stage (flow at 8e7ed32), signed in full with ``--record`` (runs/r2_signoff/summary.txt). R3
 starts from R1's stitched placement with the flow of 74b87c0; its sign-off figures are in its
@@ -88,6 +92,6 @@ record. R4 is built in one go from synthesis with the flow of 1ecd44b and signed
 ``--record`` (runs/r4_signoff/summary.txt). R5 is built and signed by ``make signoff`` from a
 clean checkout of 1c8a2f6 and signed again with ``--record`` (runs/r5_signoff/summary.txt,
 runs/signoff.csv). R7 is built by ``make signoff`` from a clean checkout, restarted once at the
-tree stage (runs/r7_rebuild.rst). Pictures: runs/r14_layout.png, runs/r14_congestion.png, runs/r10_layout.png, runs/r10_congestion.png, runs/r7_layout.png, runs/r7_congestion.png, runs/r5_layout.png, runs/r5_congestion.png, runs/r4_layout.png, runs/r4_congestion.png,
+tree stage (runs/r7_rebuild.rst). Pictures: runs/r16_layout.png (R16's global route is R14's, so runs/r14_congestion.png stands for it), runs/r14_layout.png, runs/r14_congestion.png, runs/r10_layout.png, runs/r10_congestion.png, runs/r7_layout.png, runs/r7_congestion.png, runs/r5_layout.png, runs/r5_congestion.png, runs/r4_layout.png, runs/r4_congestion.png,
 runs/r2_layout.png, runs/r2_congestion.png, runs/r3_layout.png,
 runs/r3_congestion.png (flow/image.py).
