@@ -71,7 +71,7 @@ in the specification and the run or check that covers it. Bench runs are those o
        a root per row, row drivers, taps, and the wide clock gates cloned beside their registers
        (:doc:`plan`, Clock tree).
      - insertion-delay script on every flop and macro clock pin, extracted as the sign-off command
-       extracts; run R1 reached 3.24 ns and R4 3.42 ns, over the limit (open). Trunk fanouts,
+       extracts; run R1 reached 3.24 ns, R4 3.42 ns and R16 3.205 ns, over the limit (open). Trunk fanouts,
        roots, lift buffers and layers (runs/r3_clock_trials.rst), trunk repeaters and a tree without
        the tap level (runs/r5_clock_trials.rst) each missed; eight registers a gate read 3.14 ns at
        global route, the best figure

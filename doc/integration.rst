@@ -65,44 +65,40 @@ Clocks and resets
 * ``scan_en`` and ``test_mode`` must be 0 in functional mode. In scan shift both are 1, both clocks
   run at 40 ns and the resets are held inactive.
 
-The figures below are from run R5 (base) and run E4 (both ECO stages on R5's database), the
-``make signoff`` run from a clean checkout at 1c8a2f6 (runs/r5_rebuild.rst,
-runs/r5_eco_stages.rst): views written by ``make views`` with one corner loaded in each session,
-and ``make insertion``. A rebuilt run replaces a column. Runs R7 and E5 (flow of 5697d1d,
-runs/r7_rebuild.rst), R10 and E7 (runs/r10_rebuild.rst, runs/r13_rebuild.rst) and R14
-(runs/r14_channels.rst) have been built and signed since, and R10's and E7's views build and
-pass their content check (R14's are not yet written), but their
-arcs are not yet read into these tables: they still describe R5 and E4. Clock figures at
-ss_100C_1v60 with the calibre-derived RC (insertion mean, worst, port registers from the mean
-by the project's script, and by the sign-off command): R7 2.853, 3.449, 0.570 and 0.541 ns; E5
-2.856, 3.452 and 0.577 ns; R10 2.859, 3.504, 0.499 and 0.473 ns; E7 2.864, 3.534, 0.526 and
-0.499 ns; R14 2.769, 3.211, 0.322 and 0.308 ns.
+The figures below are from run R16 (base, runs/r15_electrical.rst) and run E9 (both ECO stages
+and the ECO sign-off round on R16's database), flow of 1d8411a: views written by ``make views``
+with one corner loaded in each session (their content check passes on both revisions), and
+``make insertion``. Earlier runs' clock figures at ss_100C_1v60 with the calibre-derived RC
+(insertion mean, worst, port registers from the mean by the project's script, and by the
+sign-off command): R5 2.780, 3.408 ns; R7 2.853, 3.449, 0.570 and 0.541 ns; R10 2.859, 3.504,
+0.499 and 0.473 ns; E7 2.864, 3.534, 0.526 and 0.499 ns; R14 2.769, 3.211, 0.322 and 0.308 ns.
 
 Clock tree arcs of the Liberty views (rise, ns, no derate):
 
-==============  ===========  ===========  ===========  ===========
-corner          clk R5       clk E4       ring_clk R5  ring_clk E4
-==============  ===========  ===========  ===========  ===========
-ss_100C_1v60    0.953-2.955  0.953-2.957  0.933-1.035  0.933-1.035
-tt_025C_1v80    0.546-1.649  0.546-1.649  0.534-0.590  0.534-0.590
-ff_n40C_1v95    0.367-1.064  0.367-1.064  0.367-0.402  0.367-0.402
-==============  ===========  ===========  ===========  ===========
+==============  ============  ============  ============  ============
+corner          clk R16       clk E9        ring_clk R16  ring_clk E9
+==============  ============  ============  ============  ============
+ss_100C_1v60    1.003-2.715   1.003-2.714   0.938-1.083   0.938-1.084
+tt_025C_1v80    0.574-1.492   0.574-1.491   0.531-0.620   0.531-0.620
+ff_n40C_1v95    0.382-0.960   0.382-0.960   0.361-0.421   0.361-0.421
+==============  ============  ============  ============  ============
 
 Insertion delay of ``clk`` with the sign-off derates and the kit's calibre-derived RC
 (``make insertion``, ns):
 
 ==============  ==========  ==========  ==========  ==========
-corner          mean R5     max R5      mean E4     max E4
+corner          mean R16    max R16     mean E9     max E9
 ==============  ==========  ==========  ==========  ==========
-ss_100C_1v60    2.780       3.408       2.782       3.410
-tt_025C_1v80    1.551       1.906       1.552       1.907
-ff_n40C_1v95    1.014       1.239       1.014       1.239
+ss_100C_1v60    2.767       3.205       2.769       3.205
+tt_025C_1v80    1.540       1.770       1.541       1.770
+ff_n40C_1v95    1.006       1.148       1.007       1.148
 ==============  ==========  ==========  ==========  ==========
 
-The 3.0 ns limit is missed at ss_100C_1v60 on about 1,100 clock pins in both revisions, and port
-registers sit up to 0.597 ns from the mean by the sign-off command's count (0.625 ns by the
-insertion script's mean over flop pins). Both stand as open items. An integrator who balances
-the neighbours' trees to the block should take the ss figures above, not 3.0 ns.
+The 3.0 ns limit is missed at ss_100C_1v60 on 802 clock pins of R16 and 816 of E9, and port
+registers sit up to 0.309 ns (R16) and 0.311 ns (E9) from the mean by the sign-off command's count
+(0.323 and 0.325 ns by the insertion script's mean over flop pins). The insertion miss stands as
+an open item. An integrator who balances the neighbours' trees to the block should take the ss
+figures above, not 3.0 ns.
 
 Port budgets
 ------------
@@ -111,19 +107,19 @@ Budgets count from the mean clock arrival at the block's registers. The neighbou
 capture through trees of 3.0 ns at ss_100C_1v60, 1.74 ns at tt_025C_1v80 and 1.20 ns at
 ff_n40C_1v95. The lag is the neighbours' tree less the block's mean arrival, never below zero. It
 is added to each input budget, and each output minimum delay is its negative. ``bre_func.sdc``
-holds the resolved figures at ss_100C_1v60 with a reference register near the mean (R5:
-``u_correlator/g_replica[2].u_mult_im/pair_0_q[45]`` and ``u_ring_node/tail[16]``; E4:
-``u_solver/w1_re_short[23]`` and ``u_ring_node/tail[16]``).
+holds the resolved figures at ss_100C_1v60 with a reference register near the mean (R16:
+``u_correlator/u_derotate_1/imag_pair_q[24]`` and ``u_ring_node/stage_data[59]``; E9:
+``u_solver/g_lane[1].centred_held[93]`` and ``u_ring_node/stage_data[59]``).
 
 ==================  ==============  ========================  ========================
-ports               budget          R5 written (ns)           E4 written (ns)
+ports               budget          R16 written (ns)          E9 written (ns)
 ==================  ==============  ========================  ========================
-s_axis_*            5.3 in          5.6502                    5.6488
-stamp               6.7 in          7.0502                    7.0488
-m_axis_tready       6.0 in          6.3502                    6.3488
-m_axis_* outputs    6.0 out         max 6.0, min -0.3502      max 6.0, min -0.3488
-ring_in_*           16 in           17.7280                   17.7280
-ring_out_*          16 out          max 16.0, min -1.7280     max 16.0, min -1.7280
+s_axis_*            5.3 in          5.6628                    5.6610
+stamp               6.7 in          7.0628                    7.0610
+m_axis_tready       6.0 in          6.3628                    6.3610
+m_axis_* outputs    6.0 out         max 6.0, min -0.3628      max 6.0, min -0.3610
+ring_in_*           16 in           17.6674                   17.6665
+ring_out_*          16 out          max 16.0, min -1.6674     max 16.0, min -1.6665
 scan_in, scan_out   40% of period   5.333 func, 16.0 shift    5.333 func, 16.0 shift
 ==================  ==============  ========================  ========================
 
@@ -135,13 +131,13 @@ the nearest ``clk`` chain. The lengths are the stitch log's (``logs/9_stitch.log
 record's (``eco/logs/chains.log``).
 
 =====  ========  ========  ========  ==============================================================
-chain  clock     R5        E4        flops added by the ECO
+chain  clock     R16       E9        flops added by the ECO
 =====  ========  ========  ========  ==============================================================
 0      clk       857       857
 1      clk       835       835
-2      clk       838       838
-3      clk       863       864       ``u_regs/overflow``
-4      clk       855       856       ``u_correlator/wrapped``
+2      clk       840       840
+3      clk       843       843
+4      clk       873       875       ``u_correlator/wrapped``, ``u_regs/overflow``
 5      clk       833       837       ``u_delay_split/k[8]``, ``u_refine/overflow``,
                                      ``u_result/slot0[214]``, ``u_result/slot1[214]``
 6      clk       830       830
@@ -150,7 +146,7 @@ chain  clock     R5        E4        flops added by the ECO
 
 The scan shift
 simulation (``make scansim``, ``make eco-scansim``) passes on all eight chains of both revisions
-with these lengths (run R5, build/signoff_all/scansim.log and eco-scansim.log).
+with these lengths (runs R16 and E9).
 
 Power
 -----

@@ -18,17 +18,17 @@ bre-eco,bench_burst_cycles,4537
 bre-eco,bench_iteration_cycles,568
 bre-eco,bench_overflow_flagged,1
 bre-eco,bench_rounding_changed,1
-bre-eco,cell_area_um2,750396
+bre-eco,cell_area_um2,746099
 bre-eco,core_area_um2,6.9852e+06
 bre-eco,die_area_um2,7.0989e+06
-bre-eco,eco_instances,133
-bre-eco,excepted_endpoints,2808
+bre-eco,eco_instances,154
+bre-eco,excepted_endpoints,2804
 bre-eco,exceptions,10
-bre-eco,hold_slack_ns,0.098325
+bre-eco,hold_slack_ns,0.096398
 bre-eco,max_delays_ns,13.333
 bre-eco,period_ns,13.333
-bre-eco,power_mw,129.472
-bre-eco,setup_slack_ns,-0.065254
+bre-eco,power_mw,129.434
+bre-eco,setup_slack_ns,0.058554
 bre-eco,synth_cells,75245
-bre-eco,timed_endpoints,33088
-bre-eco,wire_length_um,4.91981e+06
+bre-eco,timed_endpoints,33058
+bre-eco,wire_length_um,4.8438e+06
