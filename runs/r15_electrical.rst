@@ -136,6 +136,8 @@ What stays open
 
 * Insertion, by the project's own script: 3.205 ns against 3.0 ns (R16 and E9). The sign-off
   command's clock checks pass.
+* ``signoff run --release`` on R16's build gives ``SIGNOFF PASS bre: 30 passed``
+  (runs/r16_signoff/release_summary.txt); on E9 it is not run.
 * ``make signoff`` from a clean checkout has not been run on this flow: R15 and R16 reuse R14's
   build folder up to the first sign-off round by input hashes, and E9 reuses R16's. Release 1.0
   waits for it.

@@ -141,7 +141,8 @@ Open (the insertion target has its row in signoff/pending; the rest are listed h
   (port spread, clock-pin slew) pass.
 - `make signoff` from a clean checkout has not been run on this flow: R15 and R16 reuse R14's
   build folder up to the first sign-off round by input hashes, and E9 R16's. Release 1.0 waits
-  for that run and for `signoff run --release` on both configurations.
+  for that run and for `signoff run --release` on both configurations (on R16's build the base
+  passes it; the ECO configuration's is not run).
 - The ECO revision's frozen lists (signoff/bre-eco-rounding.toml, bre-eco-overflow.toml) name the
   cells each stage swept on R16, as scripts/eco_except.py prints them from the stage logs; the
   swept cells' names follow the base database (R10's overflow stage swept `u_regs.place11660`,
@@ -164,8 +165,9 @@ documents after it).
 None yet. Release 1.0 is to be the commit whose `make signoff` from a clean checkout gives SIGNOFF
 PASS on both revisions (or only misses that three well-founded attempts have missed), tagged
 `v1.0`, with `signoff run --release` on both configurations recorded here. At this commit the
-base signs off (R16) and the ECO revision signs off (E9); the clean-checkout run and the release
-run are not yet made, so no tag is made.
+base signs off (R16) and the ECO revision signs off (E9). `signoff run --release` on R16's build
+gives **SIGNOFF PASS bre: 30 passed** (runs/r16_signoff/release_summary.txt); it has not been
+run on the ECO configuration, and the clean-checkout run is not yet made, so no tag is made.
 
 ## Using the repository
 
