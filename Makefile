@@ -3,7 +3,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/Makefile FLOW_RUN=$(FLOW_RUN)
 FLOW_OPENROAD = FLOW_RUN=$(FLOW_RUN) openroad -threads 4 -no_init -exit
 
 .PHONY: test signoff cases bench function synth place check route gds insertion early xsim scansim views
-.PHONY: eco-rtl eco-rounding eco-overflow eco-lint eco-synth eco eco-tb eco-scansim eco-slack
+.PHONY: eco-rtl eco-rounding eco-overflow eco-lint eco-synth eco eco-tb eco-scansim eco-slack eco-xsim
 
 # LANDING CHECKS
 test:
@@ -110,6 +110,12 @@ eco-tb:
 
 eco-scansim:
 	SCANSIM_RECORD=$(FLOW_RUN)/eco/logs/chains.log scripts/scansim.sh $(FLOW_RUN)/eco/final.odb
+
+# Four-state simulation of the patched RTL, on a copy of its own so that it
+# can run beside the sign-off runs that read build/eco/rtl
+eco-xsim:
+	$(call eco_copy,build/eco_xsim,eco/rounding.patch eco/overflow.patch)
+	XSIM_RTL=build/eco_xsim/rtl XSIM_OUT=build/eco_xsim/xsim scripts/xsim.sh
 
 # Setup slack of the delay split at ss_100C_1v60, before and after rounding
 eco-slack:

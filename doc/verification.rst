@@ -284,5 +284,8 @@ Other checks
 ------------
 
 * Mutants and coverage through the sign-off command.
-* A four-state simulation in Icarus (``make xsim``): no control output is unknown after reset.
+* A four-state simulation in Icarus (``make xsim``, and ``make eco-xsim`` on the patched RTL):
+  no control output and no flag bit of the first record beat is unknown after reset. With the
+  clear of the ECO's burst overflow flop taken out of a local copy of the patched RTL, the run
+  fails on record flags ``000x101000000000``.
 * A scan shift simulation through every chain on the stitched netlist (``make scansim``).

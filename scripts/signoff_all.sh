@@ -84,6 +84,7 @@ order+=(signoff-overflow signoff-rounding)
 start_check eco-scansim make eco-scansim FLOW_RUN=$run
 start_check eco-insertion env STAGE=eco/final make -f flow/Makefile insertion FLOW_RUN=$run
 start_check eco-slack make eco-slack FLOW_RUN=$run
+start_check eco-xsim make eco-xsim
 order+=(views views-content)
 run_check views make -f flow/Makefile views FLOW_RUN=$run
 run_check views-content scripts/check_views.sh $run/views/base $run/views/eco

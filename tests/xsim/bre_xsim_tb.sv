@@ -205,6 +205,8 @@ module bre_xsim_tb;
     #1;
     m_axis_tready = 1'b0;
 
+    if ($isunknown(beats[0][63:48]))
+      fail($sformatf("record flags %b hold unknown bits", beats[0][63:48]));
     if (beats[0][47:0] !== time_stamp)
       fail($sformatf("record stamp %h, sent %h", beats[0][47:0], time_stamp));
     if (beats[0][59] !== 1'b1 || beats[0][57] !== 1'b1)

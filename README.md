@@ -65,7 +65,7 @@ runs/runs.rst.
 | antennas | no violation | met: 0 nets | met: 0 nets |
 | static IR drop | within 3% per rail | passes: 0.37% at 129.4 mW | passes: 0.37% at 129.4 mW |
 | scan | full scan, 8 chains | 8 chains (7 on clk, 1 on ring_clk) shift correctly (R16) | 8 chains shift correctly with the six new flops (E9) |
-| control outputs after reset | never unknown | none unknown (Icarus, four-state; R10, RTL unchanged since) | not run on the ECO RTL |
+| control outputs after reset | never unknown | none unknown, record flag bits included (Icarus, four-state, `make xsim`) | none unknown, record flag bits included (`make eco-xsim`) |
 | size | about 38,000 cells planned | 76,035 cells at synthesis (two lanes) | 75,245 cells at synthesis of the patched RTL |
 
 ## RTL freeze
@@ -153,8 +153,6 @@ Open (the insertion target has its row in signoff/pending; the rest are listed h
   more than about 0.55 samples above an integer (doc/plan.rst, Accuracy). The delay-rounding
   revision corrects it.
 - Mutant survivors that stand, with their arguments, are in doc/verification.rst.
-- Four-state simulation (control outputs never unknown after reset) was run on the base RTL (R10)
-  and not on the ECO RTL.
 
 Earlier runs, their verdicts and what each changed are in runs/runs.rst and the run records it
 lists. The README's figures come from R16 and E9 (flow of 1d8411a; the records, pending rows and
@@ -189,7 +187,7 @@ check, and the sign-off command's early checks on the placed database. It ends w
 | `make signoff` | from a clean checkout: the base to GDS and the sign-off command in full, then the ECO revision on it and its two stage sign-offs, the own checks on both, and the views; checks that need nothing of each other run side by side (scripts/signoff_all.sh), and build/signoff_all/ keeps each check's log |
 | `make insertion` | clock insertion delay to every flop and macro clock pin, at each corner |
 | `make early` | the sign-off command's early checks on the placed database |
-| `make xsim` | four-state simulation (Icarus): no control output unknown after reset |
+| `make xsim`, `make eco-xsim` | four-state simulation (Icarus) of the base or the patched RTL: no control output or record flag bit unknown after reset |
 | `make scansim` | shift through every scan chain of the stitched netlist |
 | `make eco-rtl` | the ECO revision's RTL in build/eco/rtl/ (rtl/ with both patches); `eco-rounding`, `eco-overflow` apply one each |
 | `make eco-lint`, `make eco-synth` | Verilator lint and read_slang elaboration, or the flow's synthesis, of the ECO revision |
