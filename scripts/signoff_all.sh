@@ -58,9 +58,12 @@ start_check floorplan make -f flow/Makefile check FLOW_RUN=$run
 start_check scansim scripts/scansim.sh $run/final.odb
 start_check xsim scripts/xsim.sh
 start_check insertion make -f flow/Makefile insertion FLOW_RUN=$run
-order+=(eco-tb eco)
+# The rounding stage's sign-off needs only that stage, so it runs beside the
+# overflow stage. The RTL copies are made once, ahead of both, because the
+# sign-off runs read them while the stages go on.
+order+=(eco-tb eco-rounding)
 run_check eco-tb make eco-tb
-run_check eco make eco FLOW_RUN=$run
+run_check eco-rounding bash -c "make eco-rounding eco-rtl && make -f flow/Makefile $run/eco/1_rounding.odb FLOW_RUN=$run"
 
 # ECO SIGN-OFF, ECO OWN CHECKS AND VIEWS
 # Each stage is judged against the database it started from. The overflow
@@ -70,25 +73,25 @@ run_check eco make eco FLOW_RUN=$run
 # function against the ECO revision's RTL and model (rtl, gatesim, and power
 # and ir, which simulate the workload), the GDS checks (drc, lvs) and mutants
 # on the RTL, all of which the overflow run makes on the ECO revision. The
-# stage's own netlist is proved against the rounding RTL by equiv. The two runs go one after the other: side by
-# side with the views they ran out of memory in run R5.
+# stage's own netlist is proved against the rounding RTL by equiv. Neither
+# sign-off runs beside the views: side by side they ran out of memory in run
+# R5.
 rounding_checks=lock,design,size,structure,equiv,frozen,bench,coverage,crossings,antenna,placement
 rounding_checks=$rounding_checks,electrical,parasitics,corners,slack,grid,constrained,clocks
 rounding_checks=$rounding_checks,exceptions,sdc,routing,macros,goals
-order+=(signoff-overflow signoff-rounding)
-(
-  run_check signoff-overflow signoff run signoff/bre-eco.toml -j 6 -D run=$run --out $out/bre-eco-overflow
-  run_check signoff-rounding signoff run signoff/bre-eco.toml -j 6 -D run=$run -D eco=rounding \
-    --only $rounding_checks --out $out/bre-eco-rounding
-) &
+start_check signoff-rounding signoff run signoff/bre-eco.toml -j 6 -D run=$run -D eco=rounding \
+  --only $rounding_checks --out $out/bre-eco-rounding
+order+=(eco signoff-overflow)
+run_check eco make -f flow/Makefile eco FLOW_RUN=$run
+run_check signoff-overflow signoff run signoff/bre-eco.toml -j 6 -D run=$run --out $out/bre-eco-overflow &
 start_check eco-scansim make eco-scansim FLOW_RUN=$run
 start_check eco-insertion env STAGE=eco/final make -f flow/Makefile insertion FLOW_RUN=$run
 start_check eco-slack make eco-slack FLOW_RUN=$run
 start_check eco-xsim make eco-xsim
+wait
 order+=(views views-content)
 run_check views make -f flow/Makefile views FLOW_RUN=$run
 run_check views-content scripts/check_views.sh $run/views/base $run/views/eco
-wait
 
 # VERDICT
 # Every check in the order started; one without a verdict failed.
