@@ -31,8 +31,10 @@ bre-eco: 23 passed`, runs/e9_signoff/rounding_summary.txt).
 
 R16 and E9 were built with the flow of 1d8411a in one build folder, stage by stage from R14's
 by the stages' input hashes; R16 was signed at ac9f1b6 and E9 at e90abae (pending rows and the
-ECO's frozen lists). A `make signoff` from a clean checkout of this flow has not been run yet,
-and release 1.0 waits for it.
+ECO's frozen lists). `make signoff` from a clean checkout of d644d0c (run R17,
+runs/r17_clean_checkout.rst) rebuilt the base to a `final.odb`, netlist and DEF byte for byte
+equal to R16's, and its sign-off gives **SIGNOFF PASS bre: 30 passed** (runs/r17_signoff/summary.txt). The ECO part of that run had not finished at this commit, so
+release 1.0 still waits for it.
 
 ## Targets
 
@@ -106,8 +108,9 @@ Closed:
   routed database, a second repair round from the finished database's own extraction, two
   sign-off rounds (sizing on the extraction of the database before each) with the electrical
   round in the second, fill and GDS, with 0 router violations, 0 antenna nets, DRC and LVS clean.
-  The runs repeat step for step at the pinned thread counts (R15's first sign-off round, run
-  again on a changed script, wrote a database byte for byte equal to R14's). Guides that an
+  The runs repeat step for step at the pinned thread counts: R17, a `make signoff` from a clean
+  checkout, rebuilt every stage database from synthesis to `final.odb` byte for byte equal to
+  R16's (runs/r17_clean_checkout.rst). Guides that an
   incremental global route or a diode repair leaves flagged as congested are written again
   without the flag before each detailed route, since the router refuses them (DRT-0352).
 - **The base revision signs off: SIGNOFF PASS bre (R16).** Setup at ss_100C_1v60 +0.132 ns (R10
@@ -136,13 +139,17 @@ Open (the insertion target has its row in signoff/pending; the rest are listed h
   lift buffers and layers (runs/r3_clock_trials.rst), trunk repeaters and a tree without the tap
   level (runs/r5_clock_trials.rst), eight registers a gate (3.182 ns at global route, 3.449 ns at
   the sign-off RC) and a 0.6 um rule on the root and row nets (3.232 ns at detailed route, then
-  broken by the second repair round's router, runs/r6_ndr_trial.rst) each missed; the wider
+  broken by the second repair round's router, runs/r6_ndr_trial.rst) and side trunks with shared
+  roots (2.991 ns at global route, 3.898 ns at detailed route with the 0.6 um rule, whose root
+  nets the router laid partly on met1 and met2, runs/t2_side_trunks.rst) each missed; the wider
   channels of R14 took 0.29 ns off by straighter trunks. The sign-off command's own clock checks
   (port spread, clock-pin slew) pass.
-- `make signoff` from a clean checkout has not been run on this flow: R15 and R16 reuse R14's
-  build folder up to the first sign-off round by input hashes, and E9 R16's. Release 1.0 waits
-  for that run and for `signoff run --release` on both configurations (on R16's build the base
-  passes it; the ECO configuration's is not run).
+- `make signoff` from a clean checkout (R17, d644d0c) has built and signed the base, equal to
+  R16 stage for stage; its ECO stages, their two sign-offs, the ECO checks and the views had not
+  finished at this commit. The chain takes about 6.5 h serially (4.6 h to the base's GDS), so the
+  ECO part of the run is resumed from the saved stages, which the flow reuses by input hash.
+  Release 1.0 waits for that. `signoff run --release` passes on both configurations of R16 and
+  E9 (runs/r16_signoff/release_summary.txt, runs/e9_signoff/release_summary.txt).
 - The ECO revision's frozen lists (signoff/bre-eco-rounding.toml, bre-eco-overflow.toml) name the
   cells each stage swept on R16, as scripts/eco_except.py prints them from the stage logs; the
   swept cells' names follow the base database (R10's overflow stage swept `u_regs.place11660`,
@@ -156,7 +163,7 @@ Open (the insertion target has its row in signoff/pending; the rest are listed h
 
 Earlier runs, their verdicts and what each changed are in runs/runs.rst and the run records it
 lists. The README's figures come from R16 and E9 (flow of 1d8411a; the records, pending rows and
-documents after it).
+documents after it), and R17 (clean checkout of d644d0c) repeats R16's.
 
 ## Releases
 
@@ -164,8 +171,10 @@ None yet. Release 1.0 is to be the commit whose `make signoff` from a clean chec
 PASS on both revisions (or only misses that three well-founded attempts have missed), tagged
 `v1.0`, with `signoff run --release` on both configurations recorded here. At this commit the
 base signs off (R16) and the ECO revision signs off (E9). `signoff run --release` on R16's build
-gives **SIGNOFF PASS bre: 30 passed** (runs/r16_signoff/release_summary.txt); it has not been
-run on the ECO configuration, and the clean-checkout run is not yet made, so no tag is made.
+gives **SIGNOFF PASS bre: 30 passed** (runs/r16_signoff/release_summary.txt), and on E9's build
+`signoff run signoff/bre-eco.toml --release` gives **SIGNOFF PASS bre-eco: 31 passed**
+(runs/e9_signoff/release_summary.txt). The clean-checkout run (R17) has rebuilt and signed the
+base but not yet the ECO revision, so no tag is made.
 
 ## Using the repository
 
