@@ -57,9 +57,11 @@ check fails as on R16, the one miss that stands (signoff/pending)::
 ECO revision
 ------------
 
-The ECO bench was patched in, and the rounding stage was running on the rebuilt base when this
-record was written. The ECO stages, their two sign-offs, the ECO revision's own checks and the
-views of both revisions are not yet part of R17. They resume from the saved stages, which the
+The ECO bench was patched in and the rounding stage ran on the rebuilt base. Its database
+(``eco/1_rounding.odb``) is byte for byte equal to E9's; the patched netlists differ from E9's
+only in the file paths of their ``src`` attributes. The overflow stage was running when this
+record was written. The overflow stage, the ECO sign-off round, the two ECO sign-offs, the ECO
+revision's own checks and the views of both revisions are not yet part of R17. They resume from the saved stages, which the
 flow reuses by input hash, with the scheduling of 8178ffc: the rounding stage's sign-off beside
 the overflow stage, and the views after both sign-offs. Since the base is equal to R16, the
 stages are expected to repeat E9, and the ECO's frozen lists, printed from E9's logs, to hold.
