@@ -299,8 +299,10 @@ puts "trunk: $root_count roots, $repeaters repeaters, $drivers row drivers, [lle
 
 # RING CLOCK
 # ring_clk drives only the ring node's registers, through the tree builder.
-# Its leaves take clusters as small as clk's: clusters of 50 registers over
-# 200 um gave a 193 ps clock-pin slew at tt_025C_1v80 (run R1).
+# Its leaves take clusters of at most ring_cluster_size registers within
+# ring_cluster_diameter (12 within 60 um; clk's gates and leaf buffers take
+# clone_fanout, 6): clusters of 50 registers over 200 um gave a 193 ps
+# clock-pin slew at tt_025C_1v80 (run R1).
 set ring_net [[$block findBTerm ring_clk] getNet]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 clock_tree_synthesis -clk_nets [$ring_net getName] \
