@@ -60,8 +60,8 @@ Clocks and resets
   existing leaves.
 * ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released inside the block. They must
   be asserted together at power-up, ``rst_n`` for at least 16 ``clk`` cycles and ``ring_rst_n`` for
-  at least 8 ``ring_clk`` cycles, with both clocks running. What each clears is given in
-  :doc:`interface` (Resets), for both revisions.
+  at least 8 ``ring_clk`` cycles, with both clocks running. They may be released in either order.
+  What each clears is given in :doc:`interface` (Resets), for both revisions.
 * ``scan_en`` and ``test_mode`` must be 0 in functional mode. In scan shift both are 1, both clocks
   run at 40 ns and the resets are held inactive.
 

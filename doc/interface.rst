@@ -147,29 +147,37 @@ RING_STATUS.LOST.
 A frame whose ``ring_in_valid`` falls before the seventh byte is not performed. A read request has
 then already left; reads have no side effects, so only a write is affected.
 
-The node holds one read in flight. A read takes the node's data slot when it is issued and keeps it
-until its first data byte leaves. A read that finds the slot taken, for example behind a read cut
-after its first data byte, waits for it until the end of its frame. A whole read frame that never
-gets the slot returns 0 and sets RING_STATUS.LOST. A cut one returns 0 and leaves LOST alone.
+The node holds one read in flight. A read holds the node's data slot from its issue until t0 + 11
+of its own frame, when its first data byte is taken for output, or until the end of its frame if
+the frame ends before that byte. A read that finds the slot taken waits for it until the first idle
+cycle after its frame (a read cut after its address only until t0 + 2). A read that never gets the
+slot returns 0, and sets RING_STATUS.LOST if its frame was whole.
 
 After a ring reset the node drives ``ring_out_valid`` low and forwards nothing until it has sampled
-one idle cycle. The first valid byte after that idle cycle is a header.
+one idle cycle. After ``ring_rst_n`` rises the node needs an idle cycle sampled at the third
+``ring_clk`` edge or later (one edge later where the synchronizer settles late). A frame that begins
+earlier is ignored whole: it is neither forwarded nor performed. The first valid byte after that
+idle cycle is a header.
 
 Requests that meet a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While the node sees the core in reset (RING_STATUS.CORE_RST), it issues no request. A frame for our
-node is then not performed: a read returns 0 and a write is dropped, and either sets
-RING_STATUS.LOST. A request that was outstanding when the core reset began is not performed either,
-and is reported the same way. RING_STATUS is held in the ring node and answered without the core, so
-it can be read during a core reset.
+While the node sees the core in reset (RING_STATUS.CORE_RST), it issues no request. A request that
+finds the node seeing the core in reset waits, as behind an outstanding request, until the first
+idle cycle after its frame. It is performed if the node sees the core out of reset by then.
+Otherwise it is not performed: a read returns 0, a write is dropped, and either sets
+RING_STATUS.LOST (a read only if its frame was whole). A request that was outstanding when the core
+reset began is reported the same way; a write among them may already have been performed, and a
+memory word then keeps it. A frame that addresses RING_STATUS is performed by the node at any time,
+during a core reset too. It takes no data slot and never sets LOST.
 
 Registers
 ---------
 
 Addresses are 16-bit word addresses. Reset values apply after a core reset, except RING_STATUS,
 which follows the ring reset. A read of an unmapped address returns 0 and a write to one is ignored.
-RW fields read back what was written. W1C bits are cleared by writing 1.
+RW fields read back what was written. Bits outside the listed fields read 0 and ignore writes. W1C
+bits are cleared by writing 1.
 
 =========  ============  ====  ===========  ==============================================================
 address    name          type  reset        fields
@@ -180,15 +188,16 @@ address    name          type  reset        fields
 0x0002     STATUS, ECO   mix   0x00000001   [0] IDLE (RO), [1] MEM_ERR (W1C), [2] OVERFLOW (W1C)
 0x0003     ITER_LIMIT    RW    0x00000008   [3:0] iteration limit; 0 and 1 give one iteration, above 8 give 8
 0x0004     SPAN_SCHED    RW    0x00000024   [1:0], [3:2], [5:4] span codes of iterations 0, 1, 2
-0x0005     THR_DELAY     RW    0x00000004   [15:0] delay threshold, samples x 256
+0x0005     THR_DELAY     RW    0x00000004   [15:0] delay threshold, unsigned, samples x 256
 0x0006     THR_FREQ      RW    0x00001000   [31:0] frequency threshold, cycles per sample x 2^32
-0x0007     CLAMP_DELAY   RW    0x00000080   [15:0] largest delay step, samples x 256
+0x0007     CLAMP_DELAY   RW    0x00000080   [15:0] largest delay step, unsigned, samples x 256
 0x0008     CLAMP_FREQ    RW    0x01000000   [30:0] largest frequency step, cycles per sample x 2^32
 0x0009     DETECT_THR    RW    0x000000A0   [31:0] detection threshold on the coarse peak power
 0x000A     HYP           RW    0x0100FFFE   [7:0], [15:8], [23:16], [31:24]: signed bin offsets h0 to h3
 0x000B     DROPS         RO    0x00000000   [15:0] dropped bursts, saturating; a write clears it
 0x000C     BURSTS        RO    0x00000000   [15:0] accepted bursts, wrapping; a write clears it
-0x000D     RECORDS       RO    0x00000000   [15:0] records sent, wrapping; a write clears it
+0x000D     RECORDS       RO    0x00000000   [15:0] records sent (counted when the last beat is
+                                            accepted), wrapping; a write clears it
 0x1000     REP[0:511]    mem   kept         replica words, ``u_rep`` word (address - 0x1000)
 0x1200     DER1[0:511]   mem   kept         first-derivative words, ``u_der1``
 0x1400     DER2[0:511]   mem   kept         second-derivative words, ``u_der2``
@@ -225,7 +234,8 @@ ECO revision: OVERFLOW write of 1 in the cycle a        the bit stays set
 record with OVERFLOW is written into a slot
 ECO revision: OVERFLOW written 1 while the record that  the bit is cleared; the record keeps bit 60, and
 set it waits in a slot                                  the bit is not set again by that record
-ring frame during a core reset                          not performed, LOST set (see Ring)
+ring frame during a core reset                          not performed and LOST set, unless the reset view
+                                                        ends before the frame does (see Ring)
 core reset during a transfer on the result stream       the record is lost; ``m_axis_tvalid`` falls
 window start while the result buffer is full            accepted if a bank is free, otherwise dropped
 ======================================================  ========================================================
@@ -237,7 +247,8 @@ Resets
 reset           minimum   clears                              keeps
 ==============  ========  ==================================  =============================================
 ``rst_n``       16 clk    core registers, banks, contexts,    SRAM contents, ring forwarding, RING_STATUS
-                          search, refinement, record slots;
+                          the pending DROPPED flag, search,
+                          refinement, record slots;
                           ECO revision: STATUS.OVERFLOW and
                           the overflow flags in flight
 ``ring_rst_n``  8 ring    ring node, REQ, RING_STATUS         core state and settings, bursts in flight;
@@ -245,4 +256,4 @@ reset           minimum   clears                              keeps
                                                               flags
 ==============  ========  ==================================  =============================================
 
-Both are asserted together at power-up. ``scan_en`` and ``test_mode`` are 0 in functional mode.
+Both are asserted together at power-up. They may be released in either order. ``scan_en`` and ``test_mode`` are 0 in functional mode.

@@ -357,8 +357,11 @@ Each pass expands the correlation around the integer offset k again, so the loop
 one-step Newton estimate from k agrees with itself. The expansion error grows steeply with the
 distance u from k. With the base revision's truncating split u runs up to one sample, and with the
 ECO revision's rounding split it stays within half a sample. The model gives this bias of the final
-delay against the true delay, for a burst at -6 dBFS without noise, true delay 10 samples plus the
-fraction shown, and default settings (``python3 model/delay_bias.py``, model at c572d3c):
+delay against the true delay, for the project's pilot, a burst at -6 dBFS without noise, true delay
+10 samples plus the fraction shown, and default settings (``python3 model/delay_bias.py``, model at
+c572d3c). The pilot (``Pilot`` in model/signals.py) is 255 tones on the bins k / 1,024 for k from
+-127 to 127, so its band is within 0.124 cycles per sample either side of 0, with random amplitudes
+clipped to a low peak-to-average ratio; -6 dBFS puts its largest I or Q component 6 dB under 2,047:
 
 ===========================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
 fraction above the integer   0.0     0.1     0.2     0.3     0.4     0.5     0.6     0.7     0.8     0.9
@@ -377,7 +380,11 @@ Over fractions 0.00 to 0.99 in steps of 0.01 the same command gives:
 
 So the base revision meets the delay tolerance of :doc:`verification` only for true delays less than
 about 0.55 samples above an integer, while the ECO revision's bias stays inside it (0.040 against
-0.05 samples) for every fraction. Frequency and phase are not affected.
+0.05 samples) for every fraction. The table and these figures hold for this pilot without noise.
+Another band-limited pilot gives other figures, since the expansion error depends on its spectrum.
+Noise widens the zones where the loop does not converge, and inside them the frequency estimate is
+affected as well as the delay. In the base revision the frequency estimate is also off where the
+delay bias is large, in its zone and just below it.
 
 Iteration budget
 ~~~~~~~~~~~~~~~~
@@ -456,10 +463,14 @@ Core reset
 ``rst_n`` low returns the core to its reset state: every register to its reset value, both banks free,
 search and refinement stopped, both record slots empty and ``m_axis_tvalid`` low. SRAM contents are
 kept. The ring keeps forwarding. The bridge sets ACK to the synchronized REQ in every cycle of the
-reset, so no request is performed and none is left outstanding. The ring node sees the core in reset
-through its two-stage synchronizer one ring cycle before it can see such an ACK through three stages,
-so every request that meets a core reset is marked not performed (RING_STATUS.LOST), and a read of it
-returns 0. No new request is issued while the ring node sees the core in reset.
+reset, so no request is performed during it and none is left outstanding. The ring node sees the
+core in reset through its two-stage synchronizer one ring cycle before it can see such an ACK through
+three stages, so every request that is outstanding when the core reset begins is marked not
+performed (RING_STATUS.LOST), and a read of it returns 0. A write among them may already have been
+performed, since its own ACK can arrive one ring cycle after the reset view: a memory word then
+keeps it, and the reset clears every register anyway. No new request is issued while the ring node
+sees the core in reset; a request that meets that view waits until the first idle cycle after its
+frame (:doc:`interface`, Requests that meet a core reset).
 
 Minimum length: 16 ``clk`` cycles. The reset must cover the two-stage reset synchronizer, the
 four-stage REQ synchronizer (so ACK is loaded from a settled REQ) and the longest pipeline that must
@@ -604,9 +615,9 @@ any register, so the tree is built by script (flow/cts.tcl) as a fishbone:
   the centre line to at most seven row drivers of its row.
 * Row drivers on the trunk, just outside the macro rows, each drive at most six taps along one
   side of the row.
-* A tap serves at most eight loads within one 300 um tile: clock gates, leaf buffers (clkbuf_8)
-  and macro clock pins.
-* Every register hangs on a gate or a leaf buffer in a cluster of at most 12 within 60 um, which
+* A tap serves at most eight clock gates and leaf buffers (clkbuf_8) within one 300 um tile. Each
+  macro clock pin has a tap of its own.
+* Every register hangs on a gate or a leaf buffer in a cluster of at most six within 60 um, which
   keeps the clock-pin slew at the typical corner under 150 ps.
 
 The RTL's three wide clock gates (correlator, solver, coarse search) serve registers spread over up
@@ -623,10 +634,10 @@ with ``-resistance_aware``.
 
 Registers on port paths must be clocked within 0.5 ns of the mean arrival. The scan chains end in
 the south strip, next to the root, about 0.9 ns early, so the gate or leaf buffer of each port
-register more than 0.3 ns ahead of the mean gets clkbuf_2 delay cells in front of it, one per
-round, until it is not. ``ring_clk`` drives only the ring node's 257 registers, from a small tree
-built by the tree builder under the north pins, with leaves of at most 12 registers within 60 um
-as on ``clk``.
+register ahead of the mean (placement estimate at ss_100C_1v60) gets clkbuf_2 delay cells in front
+of it, one per round for up to six rounds, until it is not. ``ring_clk`` drives only the ring node's
+257 registers, from a small tree built by the tree builder under the north pins, with leaves of at
+most 12 registers within 60 um.
 
 The far rows miss the 3.0 ns limit. At ss_100C_1v60 the worst sinks (coarse-search registers near
 the north-west corner) sit behind five stages: root, row driver, tap, gate, and the port's own

@@ -161,8 +161,12 @@ Tolerance
 ---------
 
 The doppler run, and in the ECO revision the converge run too, checks the converged estimates
-against the truth, at the signal-to-noise ratio of its case: the delay within 0.05 samples and the frequency within 1/1,024 of a bin (2^32 / 131,072)
-of the true values.
+against the truth, at the signal-to-noise ratio of its case: the delay within 0.05 samples and the
+frequency within 1/1,024 of a bin (2^32 / 131,072) of the true values. Both cases use the project's
+pilot (:doc:`plan`, Accuracy): the doppler case at -6 dBFS with 20 dB signal-to-noise ratio per
+sample, the converge case at -3 to -10 dBFS with 25 dB (15 dB for its last burst). The tolerance is
+checked for that pilot and that noise only. Another pilot gives other figures, and more noise widens
+the zones where the loop does not converge, inside which the frequency estimate is affected too.
 
 The base revision's delay bias (:doc:`plan`, Accuracy) exceeds the delay tolerance for true delays
 more than about 0.55 samples above an integer, so the doppler case keeps its delays less than half
