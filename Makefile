@@ -3,7 +3,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/Makefile FLOW_RUN=$(FLOW_RUN)
 FLOW_OPENROAD = FLOW_RUN=$(FLOW_RUN) openroad -threads 4 -no_init -exit
 
 .PHONY: test signoff cases bench function synth place check route gds insertion early xsim scansim views
-.PHONY: eco-rtl eco-rounding eco-overflow eco-lint eco-synth eco eco-tb eco-scansim eco-slack eco-xsim
+.PHONY: sram-slack eco-rtl eco-rounding eco-overflow eco-lint eco-synth eco eco-tb eco-scansim eco-slack eco-xsim
 
 # LANDING CHECKS
 test:
@@ -93,6 +93,19 @@ eco-lint: eco-rtl
 eco-synth: eco-rtl
 	$(MAKE) --no-print-directory -f flow/Makefile synth FLOW_RUN=build/eco/flow VERILOG_FILES="$$(ls build/eco/rtl/*.sv | tr '\n' ' ')"
 
+
+# SRAM PATHS
+# Worst setup and hold slack of the paths at the SRAM macros, at ss_100C_1v60
+# in each mode, on STAGE (final, or eco/final for the ECO revision). Estimates:
+# the kit's SRAM Liberty is typical only.
+STAGE ?= final
+sram-slack:
+	@mkdir -p $(FLOW_RUN)/logs
+	@for mode in func shift; do \
+	  log=$(FLOW_RUN)/logs/sram_slack_$(subst /,_,$(STAGE))_$$mode.log; \
+	  STAGE=$(STAGE) MODE=$$mode $(FLOW_OPENROAD) scripts/sram_slack.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  grep "^sram" $$log; \
+	done
 
 # ECO STAGES
 # The rounding and overflow stages run on the base revision's routed database

@@ -195,6 +195,7 @@ check, and the sign-off command's early checks on the placed database. It ends w
 | `make views` | hand-off views of both revisions in build/flow/views/base and views/eco: GDS, LEF, netlist, Liberty and SPEF at ss, tt and ff, SDC per mode (func, shift) |
 | `make signoff` | from a clean checkout: the base to GDS and the sign-off command in full, then the ECO revision on it and its two stage sign-offs, the own checks on both, and the views; checks that need nothing of each other run side by side (scripts/signoff_all.sh), and build/signoff_all/ keeps each check's log |
 | `make insertion` | clock insertion delay to every flop and macro clock pin, at each corner |
+| `make sram-slack` | worst setup and hold slack of the paths at the SRAM macros, at ss_100C_1v60 in both modes, on `STAGE` (default `final`; `eco/final` for the ECO revision); estimates, since the kit's SRAM Liberty is typical only |
 | `make early` | the sign-off command's early checks on the placed database |
 | `make xsim`, `make eco-xsim` | four-state simulation (Icarus) of the base or the patched RTL: no control output or record flag bit unknown after reset |
 | `make scansim` | shift through every scan chain of the stitched netlist |
