@@ -622,9 +622,9 @@ any register, so the tree is built by script (flow/cts.tcl) as a fishbone:
 
 The RTL's three wide clock gates (correlator, solver, coarse search) serve registers spread over up
 to 3 mm. Each is cloned per cluster, every clone taking the same enable and test enable, so no gate
-sits at the root of a wide group. The enable nets then fan out to up to 485 clones and are buffered
-by the repair after the tree. The small gates of the register file and the result slots are
-clustered the same way.
+sits at the root of a wide group. The enable nets then fan out to up to 618 clones (the
+correlator's, run R18) and are buffered by the repair after the tree. The small gates of the
+register file and the result slots are clustered the same way.
 
 Trunk and row nets carry buffer inputs only. The global router keeps the clock layers (met3 to
 met5) only for clock nets without register pins, and a trunk net with a register on it was laid

@@ -16,15 +16,19 @@ database (bank channels of 100 um, runs/r14_channels.rst) with an electrical rou
 sign-off round (flow/electrical.tcl, runs/r15_electrical.rst): stronger drivers on the ten nets
 read near the 1 ns slew bar, a buffer at each SRAM output near its capacitance limit, and the one
 `ring_clk` register hung on a branch net moved to the leaf buffer beside it. Setup is met at
-ss_100C_1v60 with +0.132 ns and hold with +0.101 ns; slew, capacitance and clock-pin slew have no
-pin over. One target is not met, and it is the project's own check, not the sign-off command's:
+ss_100C_1v60 with +0.132 ns and hold with +0.101 ns. On the paths that start or end at an SRAM
+macro both are estimates, since the kit's SRAM Liberty is typical only: the worst SRAM path's slack at
+ss_100C_1v60 is not measured at this commit (`make sram-slack`; R18, the same flow rebuilt from a
+clean checkout, had not reached its final database, runs/r18_clean_rebuild.rst). Slew, capacitance and clock-pin slew have no pin
+over. One target is not met, and it is the project's own check, not the sign-off command's:
 clock insertion, 3.205 ns against 3.0 ns (mean 2.767 ns), where every tree variant listed in
 signoff/pending missed.
 
 The ECO revision's figures come from run E9: the two ECO stages and the ECO sign-off round on
 R16's routed database, flow of 1d8411a, signed with `--record`: **SIGNOFF PASS bre-eco: 30 passed**
-(runs/e9_signoff/summary.txt). Setup is met with +0.059 ns and hold with +0.096 ns;
-slew, capacitance and the clock checks pass; each ECO is within 300 instances (rounding 85,
+(runs/e9_signoff/summary.txt). Setup is met with +0.059 ns and hold with +0.096 ns, estimates on
+the SRAM paths as in the base; the ECO revision's SRAM-path figures at ss_100C_1v60 have not been
+measured yet (`make sram-slack STAGE=eco/final`, not run); slew, capacitance and the clock checks pass; each ECO is within 300 instances (rounding 85,
 overflow 154); the ECO netlist is proved equal to the patched RTL; the workload shows both changes.
 The rounding stage's intermediate database passes every check its run lists (`SIGNOFF PARTIAL
 bre-eco: 23 passed`, runs/e9_signoff/rounding_summary.txt).
@@ -54,8 +58,8 @@ runs/runs.rst.
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 |
 | equivalence | netlist equal to the RTL | met | met: each stage against its patched RTL |
 | instances per ECO | at most 300 added, removed or moved | not applicable | met: rounding 85 (60 added, 25 removed), overflow 154 (139 added, 15 removed, with the ECO sign-off round's 8 repeaters), by the command |
-| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | met: +0.132 ns | met: +0.059 ns (u_solver/pick[2] to g_lane[0].centred_held[112]) |
-| hold, every corner | slack at least 0 | met, +0.101 ns worst, both modes | met, +0.096 ns |
+| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | met: +0.132 ns; estimate on the SRAM paths (typical-only SRAM Liberty), worst SRAM path not measured (`make sram-slack`) | met: +0.059 ns (u_solver/pick[2] to g_lane[0].centred_held[112]); estimate on the SRAM paths, SRAM-path figure not measured |
+| hold, every corner | slack at least 0 | met, +0.101 ns worst, both modes; estimate on the SRAM paths, worst SRAM path not measured | met, +0.096 ns; estimate on the SRAM paths, SRAM-path figure not measured |
 | clock insertion to every flop and macro clock pin | at most 3.0 ns | not met: 3.205 ns at ss_100C_1v60, mean 2.767 ns, 802 pins over (own script; R14 3.211, R10 3.504 ns) | not met: 3.205 ns, mean 2.769 ns, 816 pins over (own script) |
 | port registers against the mean clock arrival | within 0.5 ns (sign-off bar) | met: 0.309 ns, 0 of 175 registers (R10: 0.473 ns) | met: 0.311 ns, 0 of 175 |
 | clock-pin slew at tt_025C_1v80 | at most 150 ps (sign-off bar) | met: 125.2 ps worst (R14: 169.5 ps on one ring_clk pin) | met: 125.2 ps |
@@ -113,7 +117,7 @@ Closed:
   R16's (runs/r17_clean_checkout.rst). Guides that an
   incremental global route or a diode repair leaves flagged as congested are written again
   without the flag before each detailed route, since the router refuses them (DRT-0352).
-- **The base revision signs off: SIGNOFF PASS bre (R16).** Setup at ss_100C_1v60 +0.132 ns (R10
+- **The base revision signs off: SIGNOFF PASS bre (R16).** Setup at ss_100C_1v60 +0.132 ns (an estimate on the SRAM paths; R10
   missed by 0.020 ns on a net routed round the bank row; the 100 um channels of R14 fixed it,
   runs/r14_channels.rst), hold +0.101 ns, port registers within 0.309 ns of the mean (0 of 175
   over 0.5 ns), clock-pin slew 125.2 ps worst at tt, no slew or capacitance pin over (R14: 33
@@ -125,7 +129,7 @@ Closed:
   85 and 154 instances; the delay split keeps 4.543 ns of setup slack after the rounding stage,
   6.871 ns before, by the project's own script; the scan shift passes on the ECO database with
   the six new flops in chains 4 and 5).
-- **The ECO revision signs off: SIGNOFF PASS bre-eco (E9).** Setup +0.059 ns, hold +0.096 ns,
+- **The ECO revision signs off: SIGNOFF PASS bre-eco (E9).** Setup +0.059 ns, hold +0.096 ns (estimates on the SRAM paths),
   no slew or capacitance pin over (E7: 173 slew pins), clocks, frozen, equivalence of each stage
   to its patched RTL, bench with both changes visible, DRC, LVS, antennas and IR drop.
 - `make views` builds the hand-off views of both revisions (R16 and E9) and their content check
@@ -148,13 +152,18 @@ Open (the insertion target has its row in signoff/pending; the rest are listed h
   R16 stage for stage; its ECO stages, their two sign-offs, the ECO checks and the views had not
   finished at this commit. The chain takes about 6.5 h serially (4.6 h to the base's GDS), so the
   ECO part of the run is resumed from the saved stages, which the flow reuses by input hash.
-  Release 1.0 waits for that. `signoff run --release` passes on both configurations of R16 and
+  Release 1.0 waits for that. R18, the same chain from a clean checkout of b510975 on a new
+  machine with an empty build folder, was in the base's second sign-off round at this commit, so
+  it has no figure yet (runs/r18_clean_rebuild.rst). `signoff run --release` passes on both configurations of R16 and
   E9 (runs/r16_signoff/release_summary.txt, runs/e9_signoff/release_summary.txt).
 - The ECO revision's frozen lists (signoff/bre-eco-rounding.toml, bre-eco-overflow.toml) name the
   cells each stage swept on R16, as scripts/eco_except.py prints them from the stage logs; the
   swept cells' names follow the base database (R10's overflow stage swept `u_regs.place11660`,
   R14's and R16's `place11713` and `place12013`), so a base built otherwise needs the lists
   printed again, and the frozen check fails until they are (E8 on R14).
+- The worst slack of the paths at the SRAM macros at ss_100C_1v60, which the setup and hold
+  figures of both revisions hold only as estimates (typical-only SRAM Liberty), is not measured
+  at this commit: `make sram-slack` reads a final database, and R18 had not built one.
 - The cell count is twice the plan's estimate (doc/plan.rst, Size).
 - In the base revision the converged delay is biased by up to 0.36 samples when the true delay lies
   more than about 0.55 samples above an integer (doc/plan.rst, Accuracy). The delay-rounding
