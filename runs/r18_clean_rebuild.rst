@@ -22,16 +22,17 @@ detailed route                     104 min       89 min
 ECO stage (15_eco)                 62 min        49 min
 second repair round (16_fix)       58 min        41 min
 first sign-off round               22 min        16 min
-second sign-off round              running       34 min
+second sign-off round              42 min        34 min
 =================================  ============  ============
 
 The tree stage cloned the clock gates into 1,232 clones (the correlator's enable net drives 618 of
 them) and placed 51 delay cells in front of early port registers in five rounds; the detailed route
 ended with 0 router violations.
 
-The second sign-off round (``final``) was still running when this record was written, about 20%
-slower than R17 stage for stage. R18 therefore has no final database, GDS or sign-off yet, and
-its stage databases have not been compared with R16's, whose hashes are not committed.
+``final.odb`` was written at 20:20, 5 h 40 min after the start, about 20% slower than R17 stage for
+stage. The GDS and the base's sign-off were still running when this record was written, so R18
+has no sign-off figure yet, and its stage databases have not been compared with R16's, whose
+hashes are not committed.
 
 SRAM paths
 ----------
@@ -42,6 +43,17 @@ constraints/bre.sdc, the cells and wires are at ss_100C_1v60. ``make sram-slack`
 scripts/sram_slack.tcl) reports those paths on its own extraction of the stage, with the kit's
 calibre-derived maximum RC, as the flow's extraction does::
 
-  not run at this commit: the stage it reads, final, was not yet built.
+  sram func ss_100C_1v60 setup from_SRAM: worst +0.3061 ns, u_rep/u_sram/dout0[28] to u_regs/acc_rdata[28]$_DFFE_PP_/D; 344 endpoints, 0 negative
+  sram func ss_100C_1v60 setup to_SRAM: worst +3.8452 ns, u_regs/mem_en[1]$_DFF_PN0_/Q to u_rep/u_sram/addr0[7]; 428 endpoints, 0 negative
+  sram func ss_100C_1v60 hold from_SRAM: worst +5.8266 ns, u_der1/u_sram/dout1[1] to u_correlator/replica_far_q[33]$_DFF_P_/D; 344 endpoints, 0 negative
+  sram func ss_100C_1v60 hold to_SRAM: worst +0.8538 ns, u_coarse/u_sequencer/fftw_addr0[1]$_DFF_P_/Q to u_fftw/u_sram/addr0[1]; 428 endpoints, 0 negative
+  sram shift ss_100C_1v60 setup from_SRAM: worst +13.6396 ns, u_rep/u_sram/dout0[28] to u_regs/acc_rdata[28]$_DFFE_PP_/D; 344 endpoints, 0 negative
+  sram shift ss_100C_1v60 setup to_SRAM: worst +4.2749 ns, rst_n to u_bb0e/u_sram/csb0; 447 endpoints, 0 negative
+  sram shift ss_100C_1v60 hold from_SRAM: worst +19.1601 ns, u_der1/u_sram/dout1[1] to u_correlator/replica_far_q[33]$_DFF_P_/D; 344 endpoints, 0 negative
+  sram shift ss_100C_1v60 hold to_SRAM: worst +0.8538 ns, u_coarse/u_sequencer/fftw_addr0[1]$_DFF_P_/Q to u_fftw/u_sram/addr0[1]; 428 endpoints, 0 negative
 
-The ECO revision's SRAM paths (``make sram-slack STAGE=eco/final``) were not run either.
+So on R18 the worst path at an SRAM is the ring's memory window read from ``u_rep`` into the
+register file, +0.306 ns at setup in func mode, and no SRAM path has negative slack in either mode
+(the base's worst path overall, by the sign-off command on R16, is +0.132 ns). The ECO revision's
+SRAM paths (``make sram-slack STAGE=eco/final``) were not run: the ECO stages had not been rebuilt
+on R18.

@@ -17,9 +17,9 @@ sign-off round (flow/electrical.tcl, runs/r15_electrical.rst): stronger drivers 
 read near the 1 ns slew bar, a buffer at each SRAM output near its capacitance limit, and the one
 `ring_clk` register hung on a branch net moved to the leaf buffer beside it. Setup is met at
 ss_100C_1v60 with +0.132 ns and hold with +0.101 ns. On the paths that start or end at an SRAM
-macro both are estimates, since the kit's SRAM Liberty is typical only: the worst SRAM path's slack at
-ss_100C_1v60 is not measured at this commit (`make sram-slack`; R18, the same flow rebuilt from a
-clean checkout, had not reached its final database, runs/r18_clean_rebuild.rst). Slew, capacitance and clock-pin slew have no pin
+macro both are estimates, since the kit's SRAM Liberty is typical only: the worst SRAM path reads
++0.306 ns setup and +0.854 ns hold at ss_100C_1v60 in func mode (`make sram-slack` on R18, the
+same flow rebuilt from a clean checkout, runs/r18_clean_rebuild.rst). Slew, capacitance and clock-pin slew have no pin
 over. One target is not met, and it is the project's own check, not the sign-off command's:
 clock insertion, 3.205 ns against 3.0 ns (mean 2.767 ns), where every tree variant listed in
 signoff/pending missed.
@@ -58,8 +58,8 @@ runs/runs.rst.
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 |
 | equivalence | netlist equal to the RTL | met | met: each stage against its patched RTL |
 | instances per ECO | at most 300 added, removed or moved | not applicable | met: rounding 85 (60 added, 25 removed), overflow 154 (139 added, 15 removed, with the ECO sign-off round's 8 repeaters), by the command |
-| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | met: +0.132 ns; estimate on the SRAM paths (typical-only SRAM Liberty), worst SRAM path not measured (`make sram-slack`) | met: +0.059 ns (u_solver/pick[2] to g_lane[0].centred_held[112]); estimate on the SRAM paths, SRAM-path figure not measured |
-| hold, every corner | slack at least 0 | met, +0.101 ns worst, both modes; estimate on the SRAM paths, worst SRAM path not measured | met, +0.096 ns; estimate on the SRAM paths, SRAM-path figure not measured |
+| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | met: +0.132 ns; estimate on the SRAM paths (typical-only SRAM Liberty), worst SRAM path +0.306 ns, u_rep/u_sram/dout0[28] to u_regs/acc_rdata[28] (R18, `make sram-slack`) | met: +0.059 ns (u_solver/pick[2] to g_lane[0].centred_held[112]); estimate on the SRAM paths, SRAM-path figure not measured |
+| hold, every corner | slack at least 0 | met, +0.101 ns worst, both modes; estimate on the SRAM paths, worst SRAM path +0.854 ns at ss_100C_1v60 (R18) | met, +0.096 ns; estimate on the SRAM paths, SRAM-path figure not measured |
 | clock insertion to every flop and macro clock pin | at most 3.0 ns | not met: 3.205 ns at ss_100C_1v60, mean 2.767 ns, 802 pins over (own script; R14 3.211, R10 3.504 ns) | not met: 3.205 ns, mean 2.769 ns, 816 pins over (own script) |
 | port registers against the mean clock arrival | within 0.5 ns (sign-off bar) | met: 0.309 ns, 0 of 175 registers (R10: 0.473 ns) | met: 0.311 ns, 0 of 175 |
 | clock-pin slew at tt_025C_1v80 | at most 150 ps (sign-off bar) | met: 125.2 ps worst (R14: 169.5 ps on one ring_clk pin) | met: 125.2 ps |
@@ -153,17 +153,17 @@ Open (the insertion target has its row in signoff/pending; the rest are listed h
   finished at this commit. The chain takes about 6.5 h serially (4.6 h to the base's GDS), so the
   ECO part of the run is resumed from the saved stages, which the flow reuses by input hash.
   Release 1.0 waits for that. R18, the same chain from a clean checkout of b510975 on a new
-  machine with an empty build folder, was in the base's second sign-off round at this commit, so
-  it has no figure yet (runs/r18_clean_rebuild.rst). `signoff run --release` passes on both configurations of R16 and
+  machine with an empty build folder, had built the base's final database at this commit; its GDS and
+  sign-off were still running, so its only figures are the SRAM paths' (runs/r18_clean_rebuild.rst). `signoff run --release` passes on both configurations of R16 and
   E9 (runs/r16_signoff/release_summary.txt, runs/e9_signoff/release_summary.txt).
 - The ECO revision's frozen lists (signoff/bre-eco-rounding.toml, bre-eco-overflow.toml) name the
   cells each stage swept on R16, as scripts/eco_except.py prints them from the stage logs; the
   swept cells' names follow the base database (R10's overflow stage swept `u_regs.place11660`,
   R14's and R16's `place11713` and `place12013`), so a base built otherwise needs the lists
   printed again, and the frozen check fails until they are (E8 on R14).
-- The worst slack of the paths at the SRAM macros at ss_100C_1v60, which the setup and hold
-  figures of both revisions hold only as estimates (typical-only SRAM Liberty), is not measured
-  at this commit: `make sram-slack` reads a final database, and R18 had not built one.
+- The ECO revision's worst SRAM-path slack at ss_100C_1v60 is not measured at this commit
+  (`make sram-slack STAGE=eco/final` needs the ECO stages on a rebuilt base; R18 had just reached
+  its final database). The base's reads +0.306 ns setup and +0.854 ns hold (R18).
 - The cell count is twice the plan's estimate (doc/plan.rst, Size).
 - In the base revision the converged delay is biased by up to 0.36 samples when the true delay lies
   more than about 0.55 samples above an integer (doc/plan.rst, Accuracy). The delay-rounding
