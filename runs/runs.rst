@@ -53,7 +53,7 @@ R16   1d8411a       GDS        +0.132      0           +0.101     0         0   
 E9    1d8411a       ECO, GDS   +0.059      0           +0.096     0         0          not run   746,099
 T2    see record    droute     not run     not run     not run    0         0 router   not run   not run
 R17   d644d0c       GDS        +0.132      0           +0.101     0         0          not run   744,625
-R18   b510975       final      record      record      record     0         0 router   not run   not run
+R18   b510975       final      not run     not run     not run    0         0 router   not run   not run
 ====  ============  =========  ==========  ==========  =========  ========  =========  ========  ==============
 
 Records: :doc:`p1_place_no_adder_map`, :doc:`p2_place_adder_map`, :doc:`p3_place`, :doc:`p4_place`, :doc:`p5_place`, :doc:`t1_clock_tree_trial` (T1: trial tree, insertion 4.60 ns at global route),

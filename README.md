@@ -172,7 +172,8 @@ Open (the insertion target has its row in signoff/pending; the rest are listed h
 
 Earlier runs, their verdicts and what each changed are in runs/runs.rst and the run records it
 lists. The README's figures come from R16 and E9 (flow of 1d8411a; the records, pending rows and
-documents after it), and R17 (clean checkout of d644d0c) repeats R16's.
+documents after it), R17 (clean checkout of d644d0c) repeats R16's, and the SRAM-path figures
+come from R18 (clean checkout of b510975).
 
 ## Releases
 
