@@ -121,5 +121,6 @@ in the specification and the run or check that covers it. Bench runs are those o
        unanswered.
      - medium
      - RING_STATUS (core in reset, request lost) is held in the ring node and answered without the
-       core. A read not performed returns 0 and sets LOST.
+       core. A read not performed returns 0, and LOST is set as :doc:`interface` gives in
+       Requests that meet a core reset.
      - bench run ``reset_core``

@@ -166,10 +166,11 @@ While the node sees the core in reset (RING_STATUS.CORE_RST), it issues no reque
 finds the node seeing the core in reset waits, as behind an outstanding request, until the first
 idle cycle after its frame. It is performed if the node sees the core out of reset by then.
 Otherwise it is not performed: a read returns 0, a write is dropped, and either sets
-RING_STATUS.LOST (a read only if its frame was whole). A request that was outstanding when the core
-reset began is reported the same way; a write among them may already have been performed, and a
-memory word then keeps it. A frame that addresses RING_STATUS is performed by the node at any time,
-during a core reset too. It takes no data slot and never sets LOST.
+RING_STATUS.LOST (a read only if its frame was whole or it held the data slot when its first data
+byte was taken for output). A request that was outstanding when the core reset began is reported the
+same way; a write among them may already have been performed, and a memory word then keeps it. A
+frame that addresses RING_STATUS is performed by the node at any time, during a core reset too. It
+takes no data slot and never sets LOST.
 
 Registers
 ---------
@@ -234,8 +235,8 @@ ECO revision: OVERFLOW write of 1 in the cycle a        the bit stays set
 record with OVERFLOW is written into a slot
 ECO revision: OVERFLOW written 1 while the record that  the bit is cleared; the record keeps bit 60, and
 set it waits in a slot                                  the bit is not set again by that record
-ring frame during a core reset                          not performed and LOST set, unless the reset view
-                                                        ends before the frame does (see Ring)
+frame to a core register or memory during a core        not performed, unless the reset view ends before the
+reset                                                   frame does; LOST as in Requests that meet a core reset
 core reset during a transfer on the result stream       the record is lost; ``m_axis_tvalid`` falls
 window start while the result buffer is full            accepted if a bank is free, otherwise dropped
 ======================================================  ========================================================

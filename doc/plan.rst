@@ -460,17 +460,18 @@ address under a write.
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` low returns the core to its reset state: every register to its reset value, both banks free,
-search and refinement stopped, both record slots empty and ``m_axis_tvalid`` low. SRAM contents are
-kept. The ring keeps forwarding. The bridge sets ACK to the synchronized REQ in every cycle of the
-reset, so no request is performed during it and none is left outstanding. The ring node sees the
-core in reset through its two-stage synchronizer one ring cycle before it can see such an ACK through
-three stages, so every request that is outstanding when the core reset begins is marked not
-performed (RING_STATUS.LOST), and a read of it returns 0. A write among them may already have been
-performed, since its own ACK can arrive one ring cycle after the reset view: a memory word then
-keeps it, and the reset clears every register anyway. No new request is issued while the ring node
-sees the core in reset; a request that meets that view waits until the first idle cycle after its
-frame (:doc:`interface`, Requests that meet a core reset).
+``rst_n`` low returns the core to its reset state: every register to its reset value, both banks
+free, search and refinement stopped, both record slots empty and ``m_axis_tvalid`` low. SRAM
+contents are kept. The ring keeps forwarding. The bridge sets ACK to the synchronized REQ in every
+cycle of the reset, so no request is performed during it and none is left outstanding. The ring node
+sees the core in reset through its two-stage synchronizer one ring cycle before it can see such an
+ACK through three stages, so every request that is outstanding when the core reset begins, other
+than a read cut after its address, is marked not performed (RING_STATUS.LOST), and a read of it
+returns 0. A write among them may already have been performed, since its own ACK can arrive one ring
+cycle after the reset view: a memory word then keeps it, and the reset clears every register anyway.
+No new request is issued while the ring node sees the core in reset; a request that meets that view
+waits until the first idle cycle after its frame (:doc:`interface`, Requests that meet a core
+reset).
 
 Minimum length: 16 ``clk`` cycles. The reset must cover the two-stage reset synchronizer, the
 four-stage REQ synchronizer (so ACK is loaded from a settled REQ) and the longest pipeline that must
