@@ -53,7 +53,8 @@ R16   1d8411a       GDS        +0.132      0           +0.101     0         0   
 E9    1d8411a       ECO, GDS   +0.059      0           +0.096     0         0          not run   746,099
 T2    see record    droute     not run     not run     not run    0         0 router   not run   not run
 R17   d644d0c       GDS        +0.132      0           +0.101     0         0          not run   744,625
-R18   b510975       final      not run     not run     not run    0         0 router   not run   not run
+R18   b510975       GDS        +0.132      0           +0.101     0         0          not run   744,625
+E10   b510975       ECO, GDS   +0.059      0           +0.096     0         0          not run   746,099
 ====  ============  =========  ==========  ==========  =========  ========  =========  ========  ==============
 
 Records: :doc:`p1_place_no_adder_map`, :doc:`p2_place_adder_map`, :doc:`p3_place`, :doc:`p4_place`, :doc:`p5_place`, :doc:`t1_clock_tree_trial` (T1: trial tree, insertion 4.60 ns at global route),
@@ -85,13 +86,14 @@ stages on R10 signed; E6P and E7: the ECO sign-off round), :doc:`r14_channels` (
 sign-off; R14B: channels of 55, 140 and 100 um, stopped in the second repair round on DRT-1231), :doc:`r15_electrical` (R15 and R16: the electrical round in
 the second sign-off round, R16 signed SIGNOFF PASS; E8 and E9: the ECO stages on R14 and R16), :doc:`t2_side_trunks` (T2: side trunks
 for the clk tree, judged at global route and taken to detailed route), :doc:`r17_clean_checkout` (R17: ``make signoff`` from a
-clean checkout, equal to R16 stage for stage), :doc:`r18_clean_rebuild` (R18: the base rebuilt
-from a clean checkout on a new machine, and the SRAM paths' slack).
+clean checkout, equal to R16 stage for stage), :doc:`r18_clean_rebuild` (R18 and E10: both revisions rebuilt
+and signed from a clean checkout on a new machine, resumed once from the saved stages, equal to R16
+and E9; the SRAM paths' slack).
 
 R12, R13 and R13C read their WNS and TNS in the flow's own extraction of the second repair
 round's database (the first sign-off round's input), and E6P in the ECO sign-off round's own
 timing after its sizing; E6 and E7 are the sign-off command's. R14B reads its WNS and TNS in the flow's own
-extraction at detailed route; R14's, R15's, R16's, R17's, E8's and E9's are the sign-off command's. R1's figures are the sign-off command's, from extracted parasitics; its cell count and area are at
+extraction at detailed route; R14's, R15's, R16's, R17's, R18's, E8's, E9's and E10's are the sign-off command's. R1's figures are the sign-off command's, from extracted parasitics; its cell count and area are at
 global route and include the clock tree and the repair buffers, not the taps. R2 is R1 after the
 ECO stage (flow at 8e7ed32), signed in full with ``--record`` (runs/r2_signoff/summary.txt). R3
 starts from R1's stitched placement with the flow of 74b87c0; its sign-off figures are in its
