@@ -68,6 +68,10 @@ frozen lists printed from E9's stage logs hold on E10, so the clean rebuild swee
 The sign-off outputs are in runs/r18_signoff/ (summary.txt, rounding_summary.txt,
 eco_summary.txt).
 
+At ef9abd7, on the same build folder, ``signoff run --release`` gives SIGNOFF PASS bre: 30 passed
+on R18 and SIGNOFF PASS bre-eco: 31 passed on E10 (release_summary.txt and
+eco_release_summary.txt), with the same figures. This build is release v1.0.
+
 SRAM paths
 ----------
 

@@ -10,35 +10,39 @@ overflow flag) made by two scripted stages on the base's routed database.
 
 ![routed layout of R16, cells coloured by unit, clock trunk in red](runs/r16_layout.png)
 
-The base revision is **signed off**: run R16, flow of 1d8411a, gives **SIGNOFF PASS bre: 29
-passed** (signed with `--record`, runs/r16_signoff/summary.txt, runs/signoff.csv). R16 is R14's
-database (bank channels of 100 um, runs/r14_channels.rst) with an electrical round in the last
-sign-off round (flow/electrical.tcl, runs/r15_electrical.rst): stronger drivers on the ten nets
-read near the 1 ns slew bar, a buffer at each SRAM output near its capacitance limit, and the one
-`ring_clk` register hung on a branch net moved to the leaf buffer beside it. Setup is met at
-ss_100C_1v60 with +0.132 ns and hold with +0.101 ns. On the paths that start or end at an SRAM
-macro both are estimates, since the kit's SRAM Liberty is typical only: the worst SRAM path reads
-+0.306 ns setup and +0.854 ns hold at ss_100C_1v60 in func mode (`make sram-slack` on R18, the
-same flow rebuilt from a clean checkout, runs/r18_clean_rebuild.rst). Slew, capacitance and clock-pin slew have no pin
-over. One target is not met, and it is the project's own check, not the sign-off command's:
-clock insertion, 3.205 ns against 3.0 ns (mean 2.767 ns), where every tree variant listed in
-signoff/pending missed.
+The base revision is **signed off**: run R16, flow of 1d8411a, gives **SIGNOFF PASS bre: 29 passed**
+(signed with `--record`, runs/r16_signoff/summary.txt, runs/signoff.csv). R16 is R14's database
+(bank channels of 100 um, runs/r14_channels.rst) with an electrical round in the last sign-off round
+(flow/electrical.tcl, runs/r15_electrical.rst): stronger drivers on the ten nets read near the 1 ns
+slew bar, a buffer at each SRAM output near its capacitance limit, and the one `ring_clk` register
+hung on a branch net moved to the leaf buffer beside it. Setup is met at ss_100C_1v60 with +0.132 ns
+and hold with +0.101 ns. On the paths that start or end at an SRAM macro both are estimates, since
+the kit's SRAM Liberty is typical only: the worst SRAM path reads +0.306 ns setup and +0.854 ns hold
+at ss_100C_1v60 in func mode (`make sram-slack` on R18, the same flow rebuilt from a clean checkout,
+runs/r18_clean_rebuild.rst). Slew, capacitance and clock-pin slew have no pin over. One target is
+not met, and it is the project's own check, not the sign-off command's: clock insertion, 3.205 ns
+against 3.0 ns (mean 2.767 ns), where every tree variant listed in signoff/pending missed.
 
-The ECO revision's figures come from run E9: the two ECO stages and the ECO sign-off round on
-R16's routed database, flow of 1d8411a, signed with `--record`: **SIGNOFF PASS bre-eco: 30 passed**
-(runs/e9_signoff/summary.txt). Setup is met with +0.059 ns and hold with +0.096 ns, estimates on
-the SRAM paths as in the base; the ECO revision's SRAM-path figures at ss_100C_1v60 have not been
-measured yet (`make sram-slack STAGE=eco/final`, not run); slew, capacitance and the clock checks pass; each ECO is within 300 instances (rounding 85,
-overflow 154); the ECO netlist is proved equal to the patched RTL; the workload shows both changes.
-The rounding stage's intermediate database passes every check its run lists (`SIGNOFF PARTIAL
-bre-eco: 23 passed`, runs/e9_signoff/rounding_summary.txt).
+The ECO revision's figures come from run E9: the two ECO stages and the ECO sign-off round on R16's
+routed database, flow of 1d8411a, signed with `--record`: **SIGNOFF PASS bre-eco: 30 passed**
+(runs/e9_signoff/summary.txt). Setup is met with +0.059 ns and hold with +0.096 ns, estimates on the
+SRAM paths as in the base: the worst SRAM path reads +0.280 ns setup and +0.859 ns hold at
+ss_100C_1v60 in func mode (`make sram-slack STAGE=eco/final` on E10, the ECO stages of R18); slew,
+capacitance and the clock checks pass; each ECO is within 300 instances (rounding 85, overflow 154);
+the ECO netlist is proved equal to the patched RTL; the workload shows both changes. The rounding
+stage's intermediate database passes every check its run lists (`SIGNOFF PARTIAL bre-eco: 23
+passed`, runs/e9_signoff/rounding_summary.txt).
 
 R16 and E9 were built with the flow of 1d8411a in one build folder, stage by stage from R14's
 by the stages' input hashes; R16 was signed at ac9f1b6 and E9 at e90abae (pending rows and the
 ECO's frozen lists). `make signoff` from a clean checkout of d644d0c (run R17,
 runs/r17_clean_checkout.rst) rebuilt the base to a `final.odb`, netlist and DEF byte for byte
-equal to R16's, and its sign-off gives **SIGNOFF PASS bre: 30 passed** (runs/r17_signoff/summary.txt). The ECO part of that run had not finished at this commit, so
-release 1.0 still waits for it.
+equal to R16's, and its sign-off gives **SIGNOFF PASS bre: 30 passed** (runs/r17_signoff/summary.txt).
+R18, `make signoff` from a clean checkout of b510975 with an empty build folder on a new machine,
+resumed at eeae469 from its saved stages, built and signed both revisions: **SIGNOFF PASS bre: 30
+passed** and, on its ECO stages (E10), **SIGNOFF PASS bre-eco: 31 passed**, every figure equal to
+R16's and E9's (runs/r18_clean_rebuild.rst, runs/r18_signoff/). This build is release v1.0 (see
+Releases).
 
 ## Targets
 
@@ -58,8 +62,8 @@ runs/runs.rst.
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 |
 | equivalence | netlist equal to the RTL | met | met: each stage against its patched RTL |
 | instances per ECO | at most 300 added, removed or moved | not applicable | met: rounding 85 (60 added, 25 removed), overflow 154 (139 added, 15 removed, with the ECO sign-off round's 8 repeaters), by the command |
-| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | met: +0.132 ns; estimate on the SRAM paths (typical-only SRAM Liberty), worst SRAM path +0.306 ns, u_rep/u_sram/dout0[28] to u_regs/acc_rdata[28] (R18, `make sram-slack`) | met: +0.059 ns (u_solver/pick[2] to g_lane[0].centred_held[112]); estimate on the SRAM paths, SRAM-path figure not measured |
-| hold, every corner | slack at least 0 | met, +0.101 ns worst, both modes; estimate on the SRAM paths, worst SRAM path +0.854 ns at ss_100C_1v60 (R18) | met, +0.096 ns; estimate on the SRAM paths, SRAM-path figure not measured |
+| setup at 75 MHz, ss_100C_1v60 | slack at least 0 | met: +0.132 ns; estimate on the SRAM paths (typical-only SRAM Liberty), worst SRAM path +0.306 ns, u_rep/u_sram/dout0[28] to u_regs/acc_rdata[28] (R18, `make sram-slack`) | met: +0.059 ns (u_solver/pick[2] to g_lane[0].centred_held[112]); estimate on the SRAM paths, worst SRAM path +0.280 ns, the same path (E10, `make sram-slack STAGE=eco/final`) |
+| hold, every corner | slack at least 0 | met, +0.101 ns worst, both modes; estimate on the SRAM paths, worst SRAM path +0.854 ns at ss_100C_1v60 (R18) | met, +0.096 ns; estimate on the SRAM paths, worst SRAM path +0.859 ns at ss_100C_1v60 (E10) |
 | clock insertion to every flop and macro clock pin | at most 3.0 ns | not met: 3.205 ns at ss_100C_1v60, mean 2.767 ns, 802 pins over (own script; R14 3.211, R10 3.504 ns) | not met: 3.205 ns, mean 2.769 ns, 816 pins over (own script) |
 | port registers against the mean clock arrival | within 0.5 ns (sign-off bar) | met: 0.309 ns, 0 of 175 registers (R10: 0.473 ns) | met: 0.311 ns, 0 of 175 |
 | clock-pin slew at tt_025C_1v80 | at most 150 ps (sign-off bar) | met: 125.2 ps worst (R14: 169.5 ps on one ring_clk pin) | met: 125.2 ps |
@@ -134,6 +138,13 @@ Closed:
   to its patched RTL, bench with both changes visible, DRC, LVS, antennas and IR drop.
 - `make views` builds the hand-off views of both revisions (R16 and E9) and their content check
   passes.
+- `make signoff` from a clean checkout builds and signs both revisions. R18 (clean checkout of
+  b510975, empty build folder, a new machine; stopped after the base's GDS and resumed at eeae469
+  from its saved stages, which the flow reuses by input hash) gives **SIGNOFF PASS bre: 30
+  passed** and, on its ECO stages E10, **SIGNOFF PASS bre-eco: 31 passed**, every figure equal to
+  R16's and E9's (runs/r18_clean_rebuild.rst). Its own checks pass on both revisions but for the
+  clock insertion (open, below): 15 passed, 2 failed (runs/r18_signoff/chain_summary.txt).
+  `signoff run --release` passes on both (see Releases).
 
 Open (the insertion target has its row in signoff/pending; the rest are listed here):
 
@@ -148,22 +159,12 @@ Open (the insertion target has its row in signoff/pending; the rest are listed h
   nets the router laid partly on met1 and met2, runs/t2_side_trunks.rst) each missed; the wider
   channels of R14 took 0.29 ns off by straighter trunks. The sign-off command's own clock checks
   (port spread, clock-pin slew) pass.
-- `make signoff` from a clean checkout (R17, d644d0c) has built and signed the base, equal to
-  R16 stage for stage; its ECO stages, their two sign-offs, the ECO checks and the views had not
-  finished at this commit. The chain takes about 6.5 h serially (4.6 h to the base's GDS), so the
-  ECO part of the run is resumed from the saved stages, which the flow reuses by input hash.
-  Release 1.0 waits for that. R18, the same chain from a clean checkout of b510975 on a new
-  machine with an empty build folder, had built the base's final database at this commit; its GDS and
-  sign-off were still running, so its only figures are the SRAM paths' (runs/r18_clean_rebuild.rst). `signoff run --release` passes on both configurations of R16 and
-  E9 (runs/r16_signoff/release_summary.txt, runs/e9_signoff/release_summary.txt).
 - The ECO revision's frozen lists (signoff/bre-eco-rounding.toml, bre-eco-overflow.toml) name the
   cells each stage swept on R16, as scripts/eco_except.py prints them from the stage logs; the
   swept cells' names follow the base database (R10's overflow stage swept `u_regs.place11660`,
   R14's and R16's `place11713` and `place12013`), so a base built otherwise needs the lists
-  printed again, and the frozen check fails until they are (E8 on R14).
-- The ECO revision's worst SRAM-path slack at ss_100C_1v60 is not measured at this commit
-  (`make sram-slack STAGE=eco/final` needs the ECO stages on a rebuilt base; R18 had just reached
-  its final database). The base's reads +0.306 ns setup and +0.854 ns hold (R18).
+  printed again, and the frozen check fails until they are (E8 on R14). The same flow from a clean
+  checkout sweeps the same cells: the lists hold on E10.
 - The cell count is twice the plan's estimate (doc/plan.rst, Size).
 - In the base revision the converged delay is biased by up to 0.36 samples when the true delay lies
   more than about 0.55 samples above an integer (doc/plan.rst, Accuracy). The delay-rounding
@@ -172,19 +173,26 @@ Open (the insertion target has its row in signoff/pending; the rest are listed h
 
 Earlier runs, their verdicts and what each changed are in runs/runs.rst and the run records it
 lists. The README's figures come from R16 and E9 (flow of 1d8411a; the records, pending rows and
-documents after it), R17 (clean checkout of d644d0c) repeats R16's, and the SRAM-path figures
-come from R18 (clean checkout of b510975).
+documents after it), R17 (clean checkout of d644d0c) repeats R16's, R18 and E10 (clean checkout
+of b510975, the release) repeat R16's and E9's, and the SRAM-path figures come from R18 and E10.
 
 ## Releases
 
-None yet. Release 1.0 is to be the commit whose `make signoff` from a clean checkout gives SIGNOFF
-PASS on both revisions (or only misses that three well-founded attempts have missed), tagged
-`v1.0`, with `signoff run --release` on both configurations recorded here. At this commit the
-base signs off (R16) and the ECO revision signs off (E9). `signoff run --release` on R16's build
-gives **SIGNOFF PASS bre: 30 passed** (runs/r16_signoff/release_summary.txt), and on E9's build
-`signoff run signoff/bre-eco.toml --release` gives **SIGNOFF PASS bre-eco: 31 passed**
-(runs/e9_signoff/release_summary.txt). The clean-checkout run (R17) has rebuilt and signed the
-base but not yet the ECO revision, so no tag is made.
+**v1.0** (tag `v1.0`): both revisions as R18 and E10 built them. The flow, RTL, constraints and
+sign-off configurations of the tagged commit are those of b510975, from whose clean checkout
+`make signoff` started with an empty build folder; the commits since add `make sram-slack`,
+documents and records. The chain was stopped once, after the base's GDS, and resumed at eeae469
+from its saved stages (runs/r18_clean_rebuild.rst).
+
+- `make signoff`: SIGNOFF PASS bre: 30 passed; SIGNOFF PASS bre-eco: 31 passed; own checks 15
+  passed, 2 failed, the clock insertion of each revision (runs/r18_signoff/chain_summary.txt).
+- `signoff run signoff/bre.toml --release` on R18: **SIGNOFF PASS bre: 30 passed**
+  (runs/r18_signoff/release_summary.txt).
+- `signoff run signoff/bre-eco.toml --release` on E10: **SIGNOFF PASS bre-eco: 31 passed**
+  (runs/r18_signoff/eco_release_summary.txt).
+- Open at release: clock insertion, 3.205 ns against 3.0 ns at ss_100C_1v60 on both revisions
+  (signoff/pending), missed by every tree variant listed there; the setup and hold figures on the
+  SRAM paths are estimates, since the kit's SRAM Liberty is typical only.
 
 ## Using the repository
 
