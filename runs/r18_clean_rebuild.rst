@@ -30,8 +30,7 @@ them) and placed 51 delay cells in front of early port registers in five rounds;
 ended with 0 router violations.
 
 ``final.odb`` was written at 20:20, 5 h 40 min after the start, about 20% slower than R17 stage for
-stage. The GDS had been streamed and the base's sign-off was running when that session ended,
-which stopped the run.
+stage. The run was then stopped, with the GDS streamed and the base's sign-off running.
 
 Sign-off and the ECO revision
 -----------------------------
