@@ -62,14 +62,15 @@ scan shift, four-state, views    pass on both revisions                       pa
 ===============================  ===========================================  ============================
 
 Every figure line of the three sign-off runs equals R16's and E9's (runs/r16_signoff,
-runs/e9_signoff); only the count differs where R16 and E9 were signed with ``--record``. The ECO
-frozen lists printed from E9's stage logs hold on E10, so the clean rebuild sweeps the same cells.
-The sign-off outputs are in runs/r18_signoff/ (summary.txt, rounding_summary.txt,
-eco_summary.txt).
+runs/e9_signoff); only the count differs where the sign-off command ran on R16 and E9 with
+``--record``. The ECO frozen lists printed from E9's stage logs hold on E10, so the clean rebuild
+sweeps the same cells. The sign-off outputs are in runs/r18_signoff/ (summary.txt,
+rounding_summary.txt, eco_summary.txt).
 
-At ef9abd7, on the same build folder, ``signoff run --release`` gives SIGNOFF PASS bre: 30 passed
-on R18 and SIGNOFF PASS bre-eco: 31 passed on E10 (release_summary.txt and
-eco_release_summary.txt), with the same figures. This build is release v1.0.
+At ef9abd7, on the same build folder, ``signoff run --release`` gives SIGNOFF PASS bre: 30 passed on
+R18 and SIGNOFF PASS bre-eco: 31 passed on E10 (release_summary.txt and eco_release_summary.txt),
+with the same figures. This build is release v1.0. With the clock insertion check failing on both,
+neither revision is signed off.
 
 SRAM paths
 ----------

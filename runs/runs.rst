@@ -84,10 +84,10 @@ electrical only), :doc:`r13_rebuild` (R11 to R13: repeaters on the routed wires 
 second repair round, withdrawn; R11C and R13C: the same with clock repeaters; E6: the ECO
 stages on R10 signed; E6P and E7: the ECO sign-off round), :doc:`r14_channels` (R14: bank channels of 100 um, setup met at
 sign-off; R14B: channels of 55, 140 and 100 um, stopped in the second repair round on DRT-1231), :doc:`r15_electrical` (R15 and R16: the electrical round in
-the second sign-off round, R16 signed SIGNOFF PASS; E8 and E9: the ECO stages on R14 and R16), :doc:`t2_side_trunks` (T2: side trunks
+the second sign-off round, the sign-off command passes R16; E8 and E9: the ECO stages on R14 and R16), :doc:`t2_side_trunks` (T2: side trunks
 for the clk tree, judged at global route and taken to detailed route), :doc:`r17_clean_checkout` (R17: ``make signoff`` from a
 clean checkout, equal to R16 stage for stage), :doc:`r18_clean_rebuild` (R18 and E10: both revisions rebuilt
-and signed from a clean checkout on a new machine, resumed once from the saved stages, equal to R16
+from a clean checkout and passed by the sign-off command on a new machine, resumed once from the saved stages, equal to R16
 and E9; the SRAM paths' slack).
 
 R12, R13 and R13C read their WNS and TNS in the flow's own extraction of the second repair

@@ -10,8 +10,9 @@ overflow flag) made by two scripted stages on the base's routed database.
 
 ![routed layout of R16, cells coloured by unit, clock trunk in red](runs/r16_layout.png)
 
-The base revision is **signed off**: run R16, flow of 1d8411a, gives **SIGNOFF PASS bre: 29 passed**
-(signed with `--record`, runs/r16_signoff/summary.txt, runs/signoff.csv). R16 is R14's database
+The base revision is **not signed off**, because it misses the clock insertion target (below). The
+sign-off command passes on it: run R16, flow of 1d8411a, gives **SIGNOFF PASS bre: 29 passed**
+(run with `--record`, runs/r16_signoff/summary.txt, runs/signoff.csv). R16 is R14's database
 (bank channels of 100 um, runs/r14_channels.rst) with an electrical round in the last sign-off round
 (flow/electrical.tcl, runs/r15_electrical.rst): stronger drivers on the ten nets read near the 1 ns
 slew bar, a buffer at each SRAM output near its capacitance limit, and the one `ring_clk` register
@@ -23,26 +24,27 @@ runs/r18_clean_rebuild.rst). Slew, capacitance and clock-pin slew have no pin ov
 not met, and it is the project's own check, not the sign-off command's: clock insertion, 3.205 ns
 against 3.0 ns (mean 2.767 ns), where every tree variant listed in signoff/pending missed.
 
-The ECO revision's figures come from run E9: the two ECO stages and the ECO sign-off round on R16's
-routed database, flow of 1d8411a, signed with `--record`: **SIGNOFF PASS bre-eco: 30 passed**
-(runs/e9_signoff/summary.txt). Setup is met with +0.059 ns and hold with +0.096 ns, estimates on the
-SRAM paths as in the base: the worst SRAM path reads +0.280 ns setup and +0.859 ns hold at
-ss_100C_1v60 in func mode (`make sram-slack STAGE=eco/final` on E10, the ECO stages of R18); slew,
-capacitance and the clock checks pass; each ECO is within 300 instances (rounding 85, overflow 154);
-the ECO netlist is proved equal to the patched RTL; the workload shows both changes. The rounding
-stage's intermediate database passes every check its run lists (`SIGNOFF PARTIAL bre-eco: 23
-passed`, runs/e9_signoff/rounding_summary.txt).
+The ECO revision is not signed off either, for the same miss. Its figures come from run E9: the two
+ECO stages and the ECO sign-off round on R16's routed database, flow of 1d8411a, run with
+`--record`: **SIGNOFF PASS bre-eco: 30 passed** (runs/e9_signoff/summary.txt). Setup is met with
++0.059 ns and hold with +0.096 ns, estimates on the SRAM paths as in the base: the worst SRAM path
+reads +0.280 ns setup and +0.859 ns hold at ss_100C_1v60 in func mode (`make sram-slack
+STAGE=eco/final` on E10, the ECO stages of R18); slew, capacitance and the clock checks pass; each
+ECO is within 300 instances (rounding 85, overflow 154); the ECO netlist is proved equal to the
+patched RTL; the workload shows both changes. The rounding stage's intermediate database passes
+every check its run lists (`SIGNOFF PARTIAL bre-eco: 23 passed`,
+runs/e9_signoff/rounding_summary.txt).
 
-R16 and E9 were built with the flow of 1d8411a in one build folder, stage by stage from R14's
-by the stages' input hashes; R16 was signed at ac9f1b6 and E9 at e90abae (pending rows and the
-ECO's frozen lists). `make signoff` from a clean checkout of d644d0c (run R17,
-runs/r17_clean_checkout.rst) rebuilt the base to a `final.odb`, netlist and DEF byte for byte
-equal to R16's, and its sign-off gives **SIGNOFF PASS bre: 30 passed** (runs/r17_signoff/summary.txt).
+R16 and E9 were built with the flow of 1d8411a in one build folder, stage by stage from R14's by the
+stages' input hashes; the sign-off command ran on R16 at ac9f1b6 and on E9 at e90abae (pending rows
+and the ECO's frozen lists). `make signoff` from a clean checkout of d644d0c (run R17,
+runs/r17_clean_checkout.rst) rebuilt the base to a `final.odb`, netlist and DEF byte for byte equal
+to R16's, and its sign-off gives **SIGNOFF PASS bre: 30 passed** (runs/r17_signoff/summary.txt).
 R18, `make signoff` from a clean checkout of b510975 with an empty build folder on a new machine,
-resumed at eeae469 from its saved stages, built and signed both revisions: **SIGNOFF PASS bre: 30
-passed** and, on its ECO stages (E10), **SIGNOFF PASS bre-eco: 31 passed**, every figure equal to
-R16's and E9's (runs/r18_clean_rebuild.rst, runs/r18_signoff/). This build is release v1.0 (see
-Releases).
+resumed at eeae469 from its saved stages, built both revisions and ran the sign-off command on them:
+**SIGNOFF PASS bre: 30 passed** and, on its ECO stages (E10), **SIGNOFF PASS bre-eco: 31 passed**,
+every figure equal to R16's and E9's (runs/r18_clean_rebuild.rst, runs/r18_signoff/). This build is
+release v1.0 (see Releases).
 
 ## Targets
 
@@ -121,11 +123,12 @@ Closed:
   R16's (runs/r17_clean_checkout.rst). Guides that an
   incremental global route or a diode repair leaves flagged as congested are written again
   without the flag before each detailed route, since the router refuses them (DRT-0352).
-- **The base revision signs off: SIGNOFF PASS bre (R16).** Setup at ss_100C_1v60 +0.132 ns (an estimate on the SRAM paths; R10
-  missed by 0.020 ns on a net routed round the bank row; the 100 um channels of R14 fixed it,
-  runs/r14_channels.rst), hold +0.101 ns, port registers within 0.309 ns of the mean (0 of 175
-  over 0.5 ns), clock-pin slew 125.2 ps worst at tt, no slew or capacitance pin over (R14: 33
-  and 5, R10: 149 and 5), DRC, LVS, antennas, IR drop, equivalence, gate-level simulation.
+- **The sign-off command passes on the base revision: SIGNOFF PASS bre (R16).** Setup at
+  ss_100C_1v60 +0.132 ns (an estimate on the SRAM paths; R10 missed by 0.020 ns on a net routed
+  round the bank row; the 100 um channels of R14 fixed it, runs/r14_channels.rst), hold +0.101 ns,
+  port registers within 0.309 ns of the mean (0 of 175 over 0.5 ns), clock-pin slew 125.2 ps worst
+  at tt, no slew or capacitance pin over (R14: 33 and 5, R10: 149 and 5), DRC, LVS, antennas, IR
+  drop, equivalence, gate-level simulation.
 - The project's own checks on R16: the floorplan check and the scan shift on all eight chains
   pass.
 - The ECO revision: its specification, model, cases, RTL patches and bench patch (eco/), the two
@@ -133,18 +136,19 @@ Closed:
   85 and 154 instances; the delay split keeps 4.543 ns of setup slack after the rounding stage,
   6.871 ns before, by the project's own script; the scan shift passes on the ECO database with
   the six new flops in chains 4 and 5).
-- **The ECO revision signs off: SIGNOFF PASS bre-eco (E9).** Setup +0.059 ns, hold +0.096 ns (estimates on the SRAM paths),
-  no slew or capacitance pin over (E7: 173 slew pins), clocks, frozen, equivalence of each stage
-  to its patched RTL, bench with both changes visible, DRC, LVS, antennas and IR drop.
+- **The sign-off command passes on the ECO revision: SIGNOFF PASS bre-eco (E9).** Setup +0.059 ns,
+  hold +0.096 ns (estimates on the SRAM paths), no slew or capacitance pin over (E7: 173 slew pins),
+  clocks, frozen, equivalence of each stage to its patched RTL, bench with both changes visible,
+  DRC, LVS, antennas and IR drop.
 - `make views` builds the hand-off views of both revisions (R16 and E9) and their content check
   passes.
-- `make signoff` from a clean checkout builds and signs both revisions. R18 (clean checkout of
-  b510975, empty build folder, a new machine; stopped after the base's GDS and resumed at eeae469
-  from its saved stages, which the flow reuses by input hash) gives **SIGNOFF PASS bre: 30
-  passed** and, on its ECO stages E10, **SIGNOFF PASS bre-eco: 31 passed**, every figure equal to
-  R16's and E9's (runs/r18_clean_rebuild.rst). Its own checks pass on both revisions but for the
-  clock insertion (open, below): 15 passed, 2 failed (runs/r18_signoff/chain_summary.txt).
-  `signoff run --release` passes on both (see Releases).
+- `make signoff` from a clean checkout builds both revisions and runs the sign-off command on each.
+  R18 (clean checkout of b510975, empty build folder, a new machine; stopped after the base's GDS
+  and resumed at eeae469 from its saved stages, which the flow reuses by input hash) gives **SIGNOFF
+  PASS bre: 30 passed** and, on its ECO stages E10, **SIGNOFF PASS bre-eco: 31 passed**, every
+  figure equal to R16's and E9's (runs/r18_clean_rebuild.rst). Its own checks pass on both revisions
+  but for the clock insertion (open, below): 15 passed, 2 failed
+  (runs/r18_signoff/chain_summary.txt). `signoff run --release` passes on both (see Releases).
 
 Open (the insertion target has its row in signoff/pending; the rest are listed here):
 
@@ -190,9 +194,10 @@ from its saved stages (runs/r18_clean_rebuild.rst).
   (runs/r18_signoff/release_summary.txt).
 - `signoff run signoff/bre-eco.toml --release` on E10: **SIGNOFF PASS bre-eco: 31 passed**
   (runs/r18_signoff/eco_release_summary.txt).
-- Open at release: clock insertion, 3.205 ns against 3.0 ns at ss_100C_1v60 on both revisions
-  (signoff/pending), missed by every tree variant listed there; the setup and hold figures on the
-  SRAM paths are estimates, since the kit's SRAM Liberty is typical only.
+- Open at release, so neither revision is signed off: clock insertion, 3.205 ns against 3.0 ns at
+  ss_100C_1v60 on both revisions (signoff/pending), missed by every tree variant listed there; the
+  setup and hold figures on the SRAM paths are estimates, since the kit's SRAM Liberty is typical
+  only.
 
 ## Using the repository
 
@@ -228,7 +233,8 @@ check, and the sign-off command's early checks on the placed database. It ends w
 
 The repository builds from its own checkout and these installed tools:
 
-- `signoff`, the sign-off command. Only its SIGNOFF PASS counts as signed off.
+- `signoff`, the sign-off command. The design is signed off when `make signoff` gives its SIGNOFF
+  PASS at every level and the project's own checks pass.
 - OpenROAD, OpenROAD-flow-scripts (at `$FLOW_HOME`) and Yosys with `read_slang`
 - Verilator and Icarus Verilog
 - Python 3 with numpy (the reference model)
